@@ -128,12 +128,27 @@ The ring side raises a request only while it sees the core side idle. The
 command is held stable in a ring-domain register from the request until the
 acknowledge.
 
+
+Start-up sequence
+-----------------
+
+After a core reset set 0 is selected, and a write into the selected set is
+refused. A host therefore loads the weights as follows, and nothing is
+refused:
+
+#. select set 1
+#. the weight writes of set 0
+#. the thresholds, the shifts of set 0, select set 0, then the shifts of set 1
+#. the weight writes of set 1, if set 1 is used
+
+After a later core reset only step 3 is repeated, since weights survive it.
+
 Status and configuration registers
 ----------------------------------
 
 Read by command 5. Counters are 16 bits, wrap, and read as ``data[15:0]``.
 Each counts when the event is written into the reorder buffer, except as
-noted. Core reset clears them all but the tested bits.
+noted. A cluster counts once as clipped, whichever unit clipped it. Core reset clears them all but the tested bits.
 
 =======  =====================================================================
 address  content

@@ -125,6 +125,9 @@ Intake processes hits in arrival order:
   complete, and visible to the scheduler, once its descriptor is written.
 - A cluster with no stored hit writes no descriptor and gets no sequence
   number. It is counted as an empty cluster.
+- A hit below the threshold never flags a cluster clipped, wherever it lies.
+- A cluster still open when a link goes quiet stays open until its next
+  first or last mark.
 
 The candidate bit of a cluster is taken from its first hit word (the word
 that opened it, stored or not). The anchor is the lowest stored row and the
