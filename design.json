@@ -13,6 +13,7 @@
     "rtl/rasterizer.sv",
     "rtl/window_buffer.sv",
     "rtl/bypass_packer.sv",
+    "rtl/layer_buffer.sv",
     "rtl/mac_lane.sv",
     "rtl/mac_sequencer.sv",
     "rtl/requantizer.sv",
@@ -24,16 +25,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.27, "target_ns": 7.27},
-    {"port": "ring_clk", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk",
+      "period_ns": 7.27,
+      "target_ns": 7.27
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "susak_cls_tb",
-    "files": ["tb/susak_cls_tb.sv"],
+    "files": [
+      "tb/susak_cls_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -52,9 +75,25 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/susak_model.py",
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "window_lane_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Smart pixels 28 nm ASIC characterization"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "window_lane_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Smart pixels 28 nm ASIC characterization"
+    ]
+  }
 }

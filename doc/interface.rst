@@ -52,7 +52,10 @@ edge. Every transferred hit is processed. The hit word is given in the
 specification.
 
 ``hitN_ready`` is low while the core is in reset, while the stall is high,
-and while the link's skid or bank is full.
+and while the link's skid or bank is full. Because it is registered, it may
+still be high in the first cycle of a stall, and the hit taken then is kept.
+It is low from the fourth ``clk`` edge after ``rst_n`` falls or ``bist_en``
+rises, and so is ``frag_valid``.
 
 Fragment port
 -------------
@@ -128,6 +131,16 @@ The ring side raises a request only while it sees the core side idle. The
 command is held stable in a ring-domain register from the request until the
 acknowledge.
 
+- Every load that finds a command pending is counted in bits [39:32], a
+  ``none`` frame too. A ring reset clears that count.
+- A ``none`` frame leaves the refused bit (46) as it was. After any reset the
+  refused bit is zero until a command completes.
+- The read data field keeps the last completed read across other commands.
+- A stall holds a pending weight write, so it stays pending until the stall
+  ends and a weight cycle is free.
+- The ring side leaves reset at the second ``ring_clk`` edge after
+  ``ring_rst_n`` rises, so a host shifts from the third edge on.
+
 
 Start-up sequence
 -----------------
@@ -147,6 +160,7 @@ Status and configuration registers
 ----------------------------------
 
 Read by command 5. Counters are 16 bits, wrap, and read as ``data[15:0]``.
+Unused bits read zero.
 Each counts when the event is written into the reorder buffer, except as
 noted. A cluster counts once as clipped, whichever unit clipped it. Core reset clears them all but the tested bits.
 

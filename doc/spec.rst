@@ -270,7 +270,23 @@ total                 189
 The target is one window per 3,200/LANES = 200 cycles. Windows don't
 overlap, so the weight set and shifts change cleanly at a window boundary.
 The sequencer steps through a table that ``model/schedule.py`` generates for
-the chosen LANES (``rtl/susak_cls_tables.sv``).
+the chosen LANES (``rtl/susak_cls_tables.sv``). At 16 lanes the bias reads
+sit at steps 0 and 1 (conv1), 58 and 59 (conv2), 105 and 106 (dense1) and 143
+and 144 (dense2), each two cycles after the previous layer's last group
+starts. Dense2 runs at steps 182 to 187 after the drain wait at 175 to 181,
+and step 188 is the free weight cycle. A window starts at that free step, or
+at the first idle cycle once the fill half is complete. A weight write is
+taken in any cycle without a weight read. Conv1's dead positions 25 to 27
+read zero, and lane 15 is idle in dense2.
+
+The operand multiplexers read the window and layer buffers in the address
+cycle, with registers beside the buffers (cycle 1), at the broadcast (2) and
+in the lane (3). The requantizer captures a group's accumulators at cycle 6
+and quantizes at 7, and the layer buffers are written at 8, which sets the
+seven-cycle dense1 drain wait. A network result leaves seven cycles after
+dense2's last step, and is taken by the reorder buffer at an edge with
+``net_valid``, ``net_taken`` and no stall. A window's set counts as in flight
+from its swap until the requantizer has taken the shift for its last group.
 
 Weight pipeline: address register (cycle 0), SRAM (1), weight word register
 at the pins (2), lane weight register (3), product register (4), accumulator

@@ -1,0 +1,20 @@
+# CLOCK MARGINS
+set_clock_uncertainty -setup 0.22 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# PORT TIMING REFERENCES
+set core_clock [at_mean_arrival clk]
+set ring_clock [at_mean_arrival ring_clk]

@@ -1,0 +1,82 @@
+# PLATFORM
+set design susak_cls
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set threads $::env(NUM_THREADS)
+
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corners {slow fast}
+
+# The platform's list. It keeps the gating cells out of mapping, while the RTL's own clock_gate instances stay.
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# MACROS
+set bank_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set wide_macro RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C     ;# the SRAMs have no -40 C view
+
+# SRAM views come from the PDK's SRAM library. The platform folder lacks the 256x32 bank, and its 256x64
+# Liberty gives max_capacitance in the wrong unit, which stops repair_design.
+set macro_lefs {}
+foreach macro [list $bank_macro $wide_macro] {
+  lappend macro_lefs $sram_dir/lef/$macro.lef
+  foreach corner $corners {
+    lappend macro_lib($corner) $sram_dir/lib/${macro}_$macro_corner($corner).lib
+  }
+}
+
+# SYNTHESIS
+set clock_period_ps 7270
+set abc_driver sg13g2_buf_4
+set abc_load_ff 6.0
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# FLOORPLAN
+set core_utilization 0.56
+set core_aspect 1.2
+# Margins of whole sites and rows keep the core on the placement grid.
+set core_margin_x 10.08
+set core_margin_y 11.34
+set site CoreSite
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set macro_halo 40.0
+set west_strip 120.0                       ;# link ports and intake, west of the hit banks
+set bank_channel 120.0                     ;# between the facing hit banks of a pair
+set mac_channel 240.0                      ;# sixteen lanes and the requantizer
+set reorder_channel 120.0                  ;# least room for the result packer
+set mouth_depth 40.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_width 0.2
+set pin_depth 1.0
+
+# Macro instances by role, in floorplan order.
+set bank_pattern {u_bank_mux.g_bank?%d?.u_sram.u_macro}
+set weight_pattern {u_mac_sequencer.g_sram?%d?.u_sram.u_macro}
+set reorder_pattern {u_reorder_buffer.u_sram.u_macro}
+
+# POWER GRID
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set macro_strap_width 2.0
+set macro_strap_pitch 30.0
+set macro_strap_offset 10.0
+set supply_top_layer TopMetal1
+
+# PLACEMENT
+set route_layer_min Metal2
+set route_layer_max Metal5
+set place_density 0.68
+
+# Registers whose endpoints every run reports: the registered stall, and the lane weight and operand registers.
+set stall_pattern {u_stall.stall*}
+set broadcast_pattern {u_mac_sequencer.g_lane*.u_lane.weight* u_mac_sequencer.g_lane*.u_lane.operand*}
