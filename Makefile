@@ -3,6 +3,7 @@ BUILD_DIR := build/$(DESIGN)
 NUM_THREADS ?= 8
 
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
@@ -22,8 +23,17 @@ SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN).v
 FLOORPLAN_DB := $(BUILD_DIR)/floorplan/floorplan.odb
 PDN_DB := $(BUILD_DIR)/pdn/pdn.odb
 PLACE_DB := $(BUILD_DIR)/place/place.odb
+SCAN_DB := $(BUILD_DIR)/scan/scan.odb
+CTS_DB := $(BUILD_DIR)/cts/cts.odb
+ROUTE_DB := $(BUILD_DIR)/route/route.odb
+FINAL_DB := $(BUILD_DIR)/final/final.odb
+FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: flow synth floorplan pdn place early check-floorplan clean-flow
+.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route finish views signoff clean-flow
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -31,6 +41,11 @@ synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DB)
+scan: $(SCAN_DB)
+cts: $(CTS_DB)
+route: $(ROUTE_DB)
+finish: $(FINAL_GDS)
+views: $(VIEW_LIBS)
 
 $(SYNTH_NETLIST): $(RTL_FILES) design.json flow/synth.tcl flow/abc.script $(FLOW_CONFIG)
 	mkdir -p $(@D)
@@ -48,6 +63,33 @@ $(PLACE_DB): $(PDN_DB) flow/place.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(PLACE_ENV) $(OPENROAD_RUN) -log $(@D)/place.log flow/place.tcl
 
+$(SCAN_DB): $(PLACE_DB) flow/scan.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(OPENROAD_RUN) -log $(@D)/scan.log flow/scan.tcl
+
+$(CTS_DB): $(SCAN_DB) flow/cts.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(OPENROAD_RUN) -log $(@D)/cts.log flow/cts.tcl
+
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
+
+$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(FLOW_CONFIG)
+	mkdir -p $(@D)
+	$(PLACE_ENV) $(OPENROAD_RUN) -log $(@D)/finish.log flow/finish.tcl
+
+$(FINAL_GDS): $(FINAL_DB) flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final/$(DESIGN).def $@
+
+# The typical session also writes the LEF, netlist, SPEF, SDC and pin order.
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(@D)/$*.log flow/views.tcl
+
+signoff: $(FINAL_GDS) views
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS)
+
 early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(BUILD_DIR)/early -j $(NUM_THREADS)
 
@@ -55,4 +97,7 @@ check-floorplan: $(PLACE_DB) $(FLOORPLAN_DB)
 	$(OPENROAD_RUN) -log $(BUILD_DIR)/place/check_floorplan.log flow/check_floorplan.tcl
 
 clean-flow:
-	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/early
+	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/early \
+	  $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(VIEWS_DIR)
+
+include ci.mk

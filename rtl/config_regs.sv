@@ -162,6 +162,8 @@ module config_regs (
   end
 
   // CONFIGURATION
+  // Each field is written under its own address compare. A variable part-select on the left
+  // becomes a shift by a negative amount in the Yosys netlist, which Verilator simulates wrongly.
   clock_gate u_threshold_gate (
     .clk        (clk),
     .enable     (do_threshold | rst),
@@ -173,7 +175,11 @@ module config_regs (
     if (rst) begin
       cfg_threshold <= '0;
     end else begin
-      cfg_threshold[{address[1:0], 2'b00} +: 4] <= data[3:0];
+      for (int i = 0; i < 4; i++) begin
+        if (address[1:0] == 2'(i)) begin
+          cfg_threshold[4*i +: 4] <= data[3:0];
+        end
+      end
     end
   end
 
@@ -188,7 +194,11 @@ module config_regs (
     if (rst) begin
       cfg_shift <= '0;
     end else begin
-      cfg_shift[{address[2:0], 2'b00} +: 4] <= data[3:0];
+      for (int i = 0; i < 8; i++) begin
+        if (address[2:0] == 3'(i)) begin
+          cfg_shift[4*i +: 4] <= data[3:0];
+        end
+      end
     end
   end
 

@@ -40,8 +40,8 @@ module config_ring (
   assign opcode = frame[47:44];
   assign take = ring_load & ~pending & (opcode != 4'd0);
 
-  // A none frame loaded while busy still reports busy, but nothing was refused, so it is not counted.
-  assign refuse = ring_load & pending & (opcode != 4'd0);
+  // Every load that finds a command pending is counted, a none frame too.
+  assign refuse = ring_load & pending;
 
   // FRAME REGISTER
   assign refused_loads_next = refused_loads + {7'd0, refuse};
