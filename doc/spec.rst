@@ -148,8 +148,15 @@ packer for any other cluster. A candidate cluster goes to the network whatever
 its hit count. A cluster without the candidate mark goes to the bypass packer
 whatever its hit count.
 
-The bank mux reads one bank word a cycle: the descriptor, then the stored
-hits. A bank read has priority over its link's write in that cycle, and the
+The bank mux reads one bank word a cycle. It reads each bank's oldest
+complete descriptor ahead of the take into that bank's output register, so it
+knows the cluster's route, and then the stored hits of the cluster being
+transferred. In each cycle the next hit of the transfer goes first, then a
+take (which needs no read), then a descriptor read for the lowest bank that
+needs one. Each bank keeps a 9-bit running read pointer, and a bank is full
+when the next write address minus that pointer reaches 256, counting the
+reserved descriptor slot. A full bank always holds complete clusters, so it
+can't deadlock. A bank read has priority over its link's write in that cycle, and the
 write waits in the skid. The taken cluster gets the next sequence number, and
 the malformed, clipped, bypass and empty counters count it.
 
@@ -162,7 +169,9 @@ outside rows or columns 0 to 7 is dropped and flags the cluster clipped. When
 two hits of a cluster land on one pixel, the later hit in bank order replaces
 the earlier one.
 
-The halves swap when the sequencer starts a window on a complete fill half.
+The rasterizer signals a complete fill half one cycle after its last pixel
+write, and holds its writes during a stall. The halves swap when the
+sequencer starts a window on a complete fill half.
 The new fill half is cleared in the swap cycle. The window's tag, sequence
 number and weight set travel with it.
 
@@ -349,8 +358,14 @@ output register holds a word that the receiver did not take, every pipeline
 register (through its clock gate's enable), every SRAM enable, the link
 readies, the scheduler and the sequencer hold in the next cycle. An empty
 output never stalls, so a receiver that waits for ``frag_valid`` before it
-raises ``frag_ready`` is served. The port register may be copied to split the
-fanout, each copy fed from the pins. The port-side registers (link port
+raises ``frag_ready`` is served. The port register is copied four times to split the
+fanout, each copy fed from the pins: one for the intakes, one for the bank
+mux, rasterizer and packer, one for the network and one for the reorder
+buffer. ``hitN_ready`` falls in the second cycle of a stall and rises in the
+first cycle after it. Only the reorder SRAM's enable follows the stall on the
+release side: a read already issued lands in the skid, which is what its
+second entry is for. The configuration registers and the BIST mux don't
+follow the stall, except that a weight write waits for the sequencer. The port-side registers (link port
 registers and skids, fragment output register and skid) don't follow the
 stall.
 
@@ -454,19 +469,34 @@ is tied to 1.
 Sizing
 ------
 
-Only LANES of 16 meets its schedule target among 12 to 24 (see the run
-record for sizing). Other counts lose on the 16-byte weight word, which
-feeds at most 16 distinct weights a cycle in the dense layers, and on conv2's
-36-step groups.
+Only LANES of 16 meets its schedule target among 12 to 24
+(``model/schedule.py --table``):
+
+=====  =============  =================
+lanes  window cycles  3,200/LANES
+=====  =============  =================
+12-13  297            266.7 to 246.2
+14-15  295            228.6 to 213.3
+16     189            200.0
+17-24  189            188.2 to 133.3
+=====  =============  =================
+
+Fewer lanes need another conv1 and conv2 group, and more lanes gain nothing
+because the 16-byte weight word feeds at most 16 distinct weights a cycle and
+four operand registers. At 16 lanes the first synthesis gives 27,275 cells,
+the nearest of the counts that meet the target to the estimate of about
+31,000.
 
 Floorplan
 ---------
 
-The data flow runs west to east. Macros take 477,500 um2. The outline is a
+The data flow runs west to east. Macros take 477,496 um2. The outline is a
 rectangle of about 1.2:1 at a starting utilization of 56% (cells and macros
-over the core). The standard-cell area and the outline are derived from the
-synthesized netlist in the run record of the first placement, and the outline
-is fixed at RTL freeze.
+over the core). ``flow/floorplan.tcl`` derives it from the synthesized
+netlist after scan replacement. With the current RTL that is 33,434 cells of
+609,961 um2, so the core must hold 1,087,457 / 0.56 = 1,941,900 um2, which
+gives a core of 1526.40 x 1273.86 um on the site grid and a die of
+1546.56 x 1296.54 um. The outline is fixed at RTL freeze.
 
 - West: the hit banks in two facing pairs (bank 0 mirrored under bank 1, bank
   2 mirrored under bank 3), each pair's pin channel opening onto the west edge
@@ -480,8 +510,24 @@ is fixed at RTL freeze.
 - North: ring and configuration registers. South: clock, reset, scan and
   BIST ports and the BIST registers.
 
-Channels between facing SRAMs get soft blockages at their mouths. Halos are
-40 um. Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1,
+The hit banks stand in a 120 um west strip (x = 129.60 um), each pair
+centred at a quarter and three quarters of the core height with a 120 um
+channel between its facing pin edges. The weight SRAMs sit flush east and
+centred vertically with a 240 um MAC channel between them, and the reorder
+SRAM flush north-east with at least 120 um below it. Halos are 40 um with
+their rows cut, and soft blockages 40 um deep close both mouths of every
+channel between facing SRAMs.
+
+Link N's pins sit on the west edge on Metal3, centred on bank N at a 3.36 um
+pitch in bit order, then valid and ready. The fragment port sits on the east
+edge on Metal3 at a 2.52 um pitch, centred on the reorder channel. The ring
+pins are on the north edge on Metal2. On the south edge (Metal2) the scan and
+BIST inputs lie west of the centre, ``clk`` and ``rst_n`` at the centre and
+``bist_dout`` to the east.
+
+The grid has Metal1 rails, TopMetal1 straps of 2.2 um at a 75.6 um pitch that
+also carry the block pins, and Metal5 straps of 2.0 um at a 30 um pitch over
+the SRAMs only. Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1,
 with Metal5 straps across the SRAMs' Metal4 supply pins and block pins on
 TopMetal1. TopMetal2 is left to the top level.
 

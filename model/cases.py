@@ -116,7 +116,8 @@ def mixed_case(seed):
     return {
         "params": typical_sets(11),
         "thresholds": [1, 1, 2, 2],
-        "links": [mixed_traffic(rng, 8, 8) for _ in range(LINKS)],
+        # Enough small clusters that the sequence numbers wrap and every reorder slot is used
+        "links": [mixed_traffic(rng, 8, 64) for _ in range(LINKS)],
         "set_one": False,
     }
 

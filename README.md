@@ -1,0 +1,78 @@
+# Susak-CLS
+
+Susak-CLS is the pixel-cluster splitter and neural classifier of a tracker
+concentrator ASIC. It takes clusters of pixel hits from four link decoders,
+runs each cluster of more than four hits through a small quantized network
+(two 3x3 convolutions and two dense layers on a 16-lane int8 MAC array), packs
+smaller clusters directly, and sends one 64-bit result word per cluster to
+its fragment port. It is hardened as one flat IHP SG13G2 macro, `susak_cls`,
+at 137.5 MHz with seven SRAMs.
+
+![Placement of susak_cls](runs/place.png)
+
+The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
+are in [doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the test plan in
+[doc/verification.rst](doc/verification.rst). Runs are recorded in
+[runs/](runs/index.rst).
+
+## Targets and results
+
+Figures come from the runs named: the placement from place-1 (RTL of commit
+2f71c61), the bench, coverage and mutants from commit 29ca4b7 with the
+cases of the following commit.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | bench `workload` |
+| bench agreement with the model | 100% | 100% in all 11 runs | bench |
+| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | passes | `signoff --only mutants` |
+| cells | about 31,000 (estimate) | 27,275 after synthesis | sizing |
+| clk period, slow corner | 7.27 ns | +0.450 ns placed, ideal clocks | place-1 |
+| utilization, outline | 56%, 1.2:1 | 55.9%, 1.198:1 | place-1 |
+| hit links, fragment, ring, BIST, scan budgets | as locked | constrained, `--early` passes | place-1 |
+| static IR drop | 3% per rail | not yet measured | |
+| DRC, LVS | clean | not yet run | |
+
+## Status
+
+Closed:
+
+- Specification, interface notes, review table and test plan.
+- Bit-exact reference model, its self-tests and the generated bench cases.
+- RTL of every unit at full size (16 lanes), and the top-level testbench,
+  whose eleven runs agree with the model at 100%.
+- Constraints for the `func` and `shift` modes, and the flow through global
+  placement with scan replacement, timed at both corners.
+
+Open:
+
+- Scan stitching, clock trees, routing, GDS, hand-off views and the whole
+  sign-off run.
+- The specification's locked planned size is 62,000 cells, twice the
+  requirements' estimate of about 31,000.
+
+## Use
+
+The tools this project needs are on the build machine: `signoff` (the
+project's sign-off command; only its SIGNOFF PASS counts as signed off),
+Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3,
+GNU make, and the IHP SG13G2 PDK under `$PDK_ROOT` with the OpenROAD flow
+platform under `$FLOW_HOME`.
+
+The test command, as run by continuous integration:
+
+    make ci
+
+It runs the model's self-tests, checks that the committed cases and lane
+tables equal freshly generated ones, runs `signoff` on the lock, design,
+bench, coverage and mutants, takes the flow through global placement, runs
+`signoff --early` on the placed database and holds the placement to the
+floorplan targets.
+
+Other targets: `make synth`, `floorplan`, `pdn`, `place` (one database per
+stage under `build/susak_cls/`), and `make bench` for the bench alone.
+Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
+lane tables with `python3 model/schedule.py --lanes 16 --out
+rtl/susak_cls_tables.sv`.
