@@ -11,6 +11,7 @@ cases-check:
 	$(PYTHON) model/cases.py --check tests/cases
 
 tables-check:
+	mkdir -p $(CI_DIR)
 	$(PYTHON) model/schedule.py --lanes 16 --out $(CI_DIR)/susak_cls_tables.sv
 	cmp $(CI_DIR)/susak_cls_tables.sv rtl/susak_cls_tables.sv
 
