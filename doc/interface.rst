@@ -139,7 +139,17 @@ acknowledge.
 - A stall holds a pending weight write, so it stays pending until the stall
   ends and a weight cycle is free.
 - The ring side leaves reset at the second ``ring_clk`` edge after
-  ``ring_rst_n`` rises, so a host shifts from the third edge on.
+  ``ring_rst_n`` rises, so a host shifts from the third edge on. Bits
+  shifted earlier are lost.
+- The refused-load count in a response already includes that load. The read
+  data field holds 20 significant bits, since no status register is wider.
+- Frame bits [43:42] and the address bits a command doesn't use are ignored.
+- Commands wait while the core is in reset or BIST. A weight write that a
+  core reset withdraws is checked again afterwards, and because set 0 is
+  selected again by then, a write into set 0 is refused.
+- In the four-phase handshake the request falls before the acknowledge only
+  in a ring reset. The core then drops the command, which also covers a
+  ``ring_rst_n`` pulse too short for the core-side synchronizer to sample.
 
 
 Start-up sequence
@@ -197,8 +207,13 @@ While ``bist_en`` is high the functional logic is in reset, and
 ``bist_din``) sampled at edge ``n`` reaches the SRAM at edge ``n + 2``. Read
 data appears on ``bist_dout`` after edge ``n + 4`` and holds until the next
 read's data. A hit bank uses ``bist_din[31:0]`` and returns its word in
-``bist_dout[31:0]`` with the upper half zero. ``bist_dout`` is zero while
-``bist_en`` is low. Every bit of the word is written (no bit mask).
+``bist_dout[31:0]`` with the upper half zero. ``bist_dout`` clears one edge after
+``bist_en`` is first sampled low and stays zero until the first read of the
+next BIST session. Every bit of the word is written (no bit mask). Requests
+reach only the selected SRAM. A write with ``bist_ren`` also high writes
+through and returns the written word, and a read with ``bist_sel`` of 7 does
+nothing. A request sampled together with the first high ``bist_en`` is
+taken.
 
 The core enters reset at the edge after ``bist_en`` is first sampled high, and
 leaves it at the edge after ``bist_en`` is first sampled low. A host waits four

@@ -59,6 +59,7 @@ module config_regs (
   logic             do_read;
   logic             written;
   logic             complete;
+  logic             abort;
   logic             refused;
   logic [19:0]      status;
   logic [1:0]       tested;
@@ -97,7 +98,7 @@ module config_regs (
   // EXECUTE
   // Commands wait out a core reset or BIST, and a weight write dropped by one is checked again afterwards
   // because the selected set is back to 0.
-  assign execute = active & ~rst & ~wgt_wr_req;
+  assign execute = active & req_sync & ~rst & ~wgt_wr_req;
   assign shift_in_use = (cfg_set == address[2]) | sets_in_flight[address[2]];
   assign weight_in_use = (cfg_set == address[7]) | sets_in_flight[address[7]];
 
@@ -109,7 +110,11 @@ module config_regs (
 
   assign written = wgt_wr_req & wgt_wr_done;
   assign refused = execute & ~(do_threshold | do_shift | do_select | do_weight | do_read);
-  assign complete = (execute & ~do_weight) | written;
+  assign complete = (execute & ~do_weight) | (written & req_sync);
+
+  // The request only falls before the acknowledge in a ring reset. Dropping the command then also covers a
+  // ring_rst_n pulse too short for the core-side synchronizer to sample.
+  assign abort = active & ~req_sync;
 
   // HANDSHAKE
   always_ff @(posedge clk) begin
@@ -119,12 +124,12 @@ module config_regs (
       cmd_refused <= 1'b0;
       wgt_wr_req <= 1'b0;
     end else begin
-      active <= capture | (active & ~complete);
+      active <= capture | (active & ~complete & ~abort);
       cmd_ack <= complete | (cmd_ack & req_sync);
       if (complete) begin
         cmd_refused <= refused;
       end
-      wgt_wr_req <= do_weight | (wgt_wr_req & ~wgt_wr_done & ~rst);
+      wgt_wr_req <= do_weight | (wgt_wr_req & ~wgt_wr_done & ~rst & ~abort);
     end
   end
 
