@@ -101,3 +101,4 @@ clean-flow:
 	  $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(VIEWS_DIR)
 
 include ci.mk
+include scan.mk

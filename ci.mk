@@ -21,4 +21,4 @@ bench:
 function:
 	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(NUM_THREADS)
 
-ci: model-test cases-check tables-check function flow
+ci: model-test cases-check tables-check function flow xcheck
