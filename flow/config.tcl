@@ -8,6 +8,8 @@ set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set cell_lib(typical) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_gds $platform_dir/gds/sg13g2_stdcell.gds
 set corners {slow fast}
 
 # The platform's list. It keeps the gating cells out of mapping, while the RTL's own clock_gate instances stay.
@@ -18,13 +20,16 @@ set bank_macro RM_IHPSG13_1P_256x32_c2_bm_bist
 set wide_macro RM_IHPSG13_1P_256x64_c2_bm_bist
 set macro_corner(slow) slow_1p08V_125C
 set macro_corner(fast) fast_1p32V_m55C     ;# the SRAMs have no -40 C view
+set macro_corner(typical) typ_1p20V_25C
 
 # SRAM views come from the PDK's SRAM library. The platform folder lacks the 256x32 bank, and its 256x64
 # Liberty gives max_capacitance in the wrong unit, which stops repair_design.
 set macro_lefs {}
+set macro_gds {}
 foreach macro [list $bank_macro $wide_macro] {
   lappend macro_lefs $sram_dir/lef/$macro.lef
-  foreach corner $corners {
+  lappend macro_gds $sram_dir/gds/$macro.gds
+  foreach corner [concat $corners typical] {
     lappend macro_lib($corner) $sram_dir/lib/${macro}_$macro_corner($corner).lib
   }
 }
@@ -49,8 +54,8 @@ set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 set macro_halo 40.0
 set west_strip 120.0                       ;# link ports and intake, west of the hit banks
 set bank_channel 120.0                     ;# between the facing hit banks of a pair
-set mac_channel 240.0                      ;# sixteen lanes and the requantizer
-set reorder_channel 120.0                  ;# least room for the result packer
+set mac_channel 675.0                      ;# weight SRAM 0 sits on the south halo, so nothing lies beyond it
+set reorder_channel 200.0                  ;# result packer and fragment builder
 set mouth_depth 40.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -80,3 +85,31 @@ set place_density 0.68
 # Registers whose endpoints every run reports: the registered stall, and the lane weight and operand registers.
 set stall_pattern {u_stall.stall*}
 set broadcast_pattern {u_mac_sequencer.g_lane*.u_lane.weight* u_mac_sequencer.g_lane*.u_lane.operand*}
+
+# SCAN
+set scan_chains(clk) {0 1 2 3 4 5 6 7}
+set scan_chains(ring_clk) {8}
+set scan_buffer sg13g2_buf_4
+# First stages of the synchronizers. Each chain runs from a first stage straight into its second stage.
+set sync_first_stages {*_sync.stage1* *_reset.stages?0?*}
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8                     ;# the kit's fanout limit holds on clocks too
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_clock_pins {A_CLK A_BIST_CLK}
+set hold_margin 0.03
+
+# ROUTING
+# Global-route capacity held back on every layer. Settings that held back more of Metal2 and Metal3 left
+# overflow where the nets between the MAC channel and the reorder channel pass weight SRAM 1.
+set route_adjustment 0.3
+set antenna_cell sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 40
+
+# EXTRACTION
+set rcx_rules $platform_dir/rcx_patterns.rules

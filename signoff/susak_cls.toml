@@ -30,7 +30,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL declares the scan ports and ties the outputs low"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["hit0_data[27]", "hit0_data[28]", "hit0_data[29]", "hit0_data[30]", "hit0_data[31]", "hit1_data[27]", "hit1_data[28]", "hit1_data[29]", "hit1_data[30]", "hit1_data[31]", "hit2_data[27]", "hit2_data[28]", "hit2_data[29]", "hit2_data[30]", "hit2_data[31]", "hit3_data[27]", "hit3_data[28]", "hit3_data[29]", "hit3_data[30]", "hit3_data[31]"]
+reason = "bits 31 to 27 of the hit word are reserved and ignored"
+
 # CROSSINGS
+# Listed first, so that it takes this crossing ahead of the qualified command word.
+[[crossing]]
+scheme = "other"
+from = ["u_config_ring.*"]
+to = ["scan_out[8]"]
+reason = "scan_out[8] ends the ring_clk chain and is read only while that chain shifts; in functional use the tester ignores it"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_ring.cmd_req*"]

@@ -1,0 +1,150 @@
+source flow/config.tcl
+set_thread_count $threads
+
+set out $::env(BUILD_DIR)/cts
+file mkdir $out
+
+# READ
+read_db $::env(BUILD_DIR)/scan/scan.odb
+set block [ord::get_db_block]
+
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach lib $macro_lib($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
+set_dont_use $dont_use
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers. Their
+# clock pins come off the net here and go onto leaves of the register tree once it is built.
+set sram_terms {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pins {}
+    foreach pin $sram_clock_pins {
+      set term [$inst findITerm $pin]
+      lappend pins $term [$term getNet]
+      $term disconnect
+    }
+    lappend sram_terms $inst $pins
+  }
+}
+
+# CLOCK TREES
+# Balancing by dummy loads is left off, since the tree builder finds no layout for its dummy cell here (CTS-0118).
+# Only the root nets get the wide rule, because the global router spends many rounds taking it off congested
+# leaves one net at a time.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -apply_ndr root_only
+
+# SRAMS ON REGISTER LEAVES
+# A leaf of the ungated tree is a tree buffer's net with a register or clock gate on it. Each SRAM takes the
+# nearest one that still has room for both of its clock pins.
+proc tree_leaves {net} {
+  set leaves {}
+  set ends 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    set inst [$term getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[tree_leaves [[$inst findITerm X] getNet]]
+    } else {
+      incr ends
+    }
+  }
+  if {$ends} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+proc driver_location {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getLocation]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+foreach {inst pins} $sram_terms {
+  set root [lindex $pins 1]
+  set pin_x [[[lindex $pins 0] getBBox] xCenter]
+  set pin_y [[[lindex $pins 0] getBBox] yCenter]
+  set best ""
+  set best_distance 0
+  foreach leaf [tree_leaves $root] {
+    if {[llength [$leaf getITerms]] - 1 + [llength $sram_clock_pins] > $cts_cluster_size} {
+      continue
+    }
+    lassign [driver_location $leaf] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of [$root getName] has room for [$inst getName]"
+  }
+  foreach {term net} $pins {
+    $term connect $best
+  }
+  puts [format "cts: %s on %s, %.0f um from its driver" [$inst getName] [$best getName] \
+    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# PROPAGATED CLOCKS
+# Port budgets count from the mean arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# The scan enable is left free, so the shift paths from each flop to the next get hold repair as well.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# TIMING REPAIR
+# Placement leaves chains of small buffers on a few long nets, which repair_timing neither resizes nor removes.
+# Those on failing paths come out, and repair_design buffers their nets again.
+estimate_parasitics -placement
+set chain_buffers {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0 -sort_by_slack] {
+  foreach point [get_property $end points] {
+    set inst [[get_property $point pin] instance]
+    if {$inst ne "NULL" && [string match sg13g2_buf_* [get_property $inst ref_name]] \
+        && [regexp {^(place|rebuffer|split)[0-9]+$} [get_full_name $inst]]} {
+      lappend chain_buffers [get_full_name $inst]
+    }
+  }
+}
+set chain_buffers [lsort -unique $chain_buffers]
+puts "cts: [llength $chain_buffers] chain buffers removed"
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# REPORTS
+source flow/clock_report.tcl
+set report_dir $out
+source flow/timing_report.tcl
+report_design_area
+
+write_db $out/cts.odb
