@@ -87,7 +87,9 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTR
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(@D)/$*.log flow/views.tcl
 
+# The project's own scan shift and reset simulations run ahead of the sign-off command.
 signoff: $(FINAL_GDS) views
+	$(MAKE) scan-sim xcheck
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS)
 
 early: $(PLACE_DB)

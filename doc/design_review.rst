@@ -101,9 +101,10 @@ Serious
        core side of the handshake between edges.
      - The core reset is asserted synchronously through a two-stage
        synchronizer. The ring reset reaches the core as a synchronous clear.
-     - By construction: the core has no asynchronously reset register, which
-       the crossings and recovery checks of sign-off confirm. ``reset_core``
-       and ``reset_ring`` check the behaviour.
+     - ``reset_core`` and ``reset_ring`` check the behaviour, and
+       ``reset_ring`` also a ring reset with a weight write held. The core has
+       no asynchronously reset register by construction; the sign-off
+       crossings check, which will confirm it, has not run yet.
    * - R14
      - Cutting clusters at 64 hits dropped rows 6 and 7 of an 8x10 cluster
        sent row by row, which belong inside the window.

@@ -105,7 +105,7 @@ opcode    command    meaning
                      in the weight SRAM; ``address[7]`` is the set; refused
                      while the set is in use
 5         read       reads status register ``address[3:0]``
-other               refused
+6 to 15   unused     refused
 ========  =========  ===========================================================
 
 Response frame, loaded at each ``ring_load``:

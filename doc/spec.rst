@@ -573,58 +573,61 @@ that unit also holds the register on the SRAM's output. The owner loads that
 register on every cycle while ``bist_active`` is high, so BIST reads return
 through it.
 
-==========================  =========================================================
-signal (width)              meaning
-==========================  =========================================================
+====================================  =========================================================
+signal (width)                        meaning
+====================================  =========================================================
 **intake N to bank_mux**
-bank_wr_en, bank_wr_addr    intake's bank write this cycle (8-bit address)
+bank_wr_en, bank_wr_addr              intake's bank write this cycle (8-bit address)
 (8), bank_wr_data (32)
-bank_rd_en, bank_rd_addr    bank_mux's read of bank N this cycle; it wins, and intake
-(8)                         holds its write
-cluster_done                pulse: a descriptor was written, one more complete cluster
-bank_free_words (9)         from bank_mux: words released by reads, as a running read
-                            pointer ``bank_rd_ptr`` (8) that intake compares with its
-                            write pointer
-bank_dout_q (32)            bank output register, in bank_mux
+bank_rd_en, bank_rd_addr              bank_mux's read of bank N this cycle; it wins, and intake
+(8)                                   holds its write
+cluster_done                          pulse: a descriptor was written, one more complete cluster
+bank_rd_ptr (9)                       from bank_mux: the running read pointer, which intake
+                                      compares with its write pointer to find free words
+bank_dout_q (32)                      bank output register, in bank_mux
 **bank_mux to rasterizer**
-rast_valid, rast_first      a bank word for the rasterizer; ``rast_first`` marks the
-rast_word (32)              descriptor, then the hits follow
+rast_valid, rast_first                a bank word for the rasterizer; ``rast_first`` marks the
+rast_word (32)                        descriptor, then the hits follow
 rast_seq (8), rast_link (2)
+rast_ready                            rasterizer idle and fill half free
+rob_head (9)                          from reorder_buffer: the release pointer; a sequence number
+                                      is free while ``next_seq - rob_head`` is below 256
 **bank_mux to bypass packer**
-byp_valid, byp_first,       likewise for a bypass cluster
+byp_valid, byp_first,                 likewise for a bypass cluster
 byp_word (32), byp_seq (8),
-byp_link (2)
+byp_link (2), byp_ready               ``byp_ready``: packer idle with no result waiting
 **rasterizer to window_buffer**
-win_wr_en, win_wr_index     pixel write in the fill half (index = 8 row + column)
+win_wr_en, win_wr_index               pixel write in the fill half (index = 8 row + column)
 (6), win_wr_charge (4)
-win_fill_done, win_tag      pulse: the fill half is complete, with its tag and
-(24), win_seq (8)           sequence number
-win_fill_free               from window_buffer: the fill half is empty and free
+win_fill_done, win_tag                pulse: the fill half is complete, with its tag and
+(24), win_seq (8)                     sequence number
+win_fill_free                         from window_buffer: the fill half is empty and free
 **mac_sequencer to reorder_buffer**
-net_valid, net_word (64),   a network result, held until ``net_taken``
+net_valid, net_word (64),             a network result, held until ``net_taken``
 net_seq (8), net_taken
 **bypass packer to reorder_buffer**
-byp_res_valid, byp_res_word held until ``byp_res_taken``
-(64), byp_res_seq (8),
+byp_res_valid,                        held until ``byp_res_taken``
+byp_res_word (64),
+byp_res_seq (8),
 byp_res_taken
 **config_regs to network**
-cfg_shift (32)              shift of set s, layer L at bits ``[16s+4L+3:16s+4L]``
-cfg_set                     selected set
-wgt_wr_req, wgt_wr_sram,    a weight write, held until ``wgt_wr_done`` (pulse)
+cfg_shift (32)                        shift of set s, layer L at bits ``[16s+4L+3:16s+4L]``
+cfg_set                               selected set
+wgt_wr_req, wgt_wr_sram,              a weight write, held until ``wgt_wr_done`` (pulse)
 wgt_wr_half, wgt_wr_addr
 (8), wgt_wr_data (32),
 wgt_wr_done
-sets_in_flight (2)          from the sequencer: sets of windows between swap and last
-                            requantization
-cfg_threshold (16)          link N's threshold at bits ``[4N+3:4N]``
+sets_in_flight (2)                    from the sequencer: sets of windows between swap and last
+                                      requantization
+cfg_threshold (16)                    link N's threshold at bits ``[4N+3:4N]``
 **counters to config_regs**
-count_window, count_bypass  one-cycle pulses, from reorder_buffer
+count_window, count_bypass            one-cycle pulses, from reorder_buffer
 count_clipped
-count_malformed             from bank_mux
-count_empty (4)             one bit per link, from intake
+count_malformed                       from bank_mux
+count_empty (4)                       one bit per link, from intake
 **bist_mux to SRAM owners**
-bist_active                 registered ``bist_en``; also held into the core reset
-bist_sram_N bundle          per SRAM: en, men, wen, ren, addr (8), din (64 or 32),
-                            from a register beside that SRAM
-bist_wrote_weight (2)       pulse: a BIST write into weight SRAM 0 or 1
-==========================  =========================================================
+bist_active                           registered ``bist_en``; also held into the core reset
+bist_sram_N bundle                    per SRAM: en, men, wen, ren, addr (8), din (64 or 32),
+                                      from a register beside that SRAM
+bist_wrote_weight (2)                 pulse: a BIST write into weight SRAM 0 or 1
+====================================  =========================================================

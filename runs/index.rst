@@ -33,6 +33,40 @@ fast.
      - +1.157, +4.669
      - +3.111, +5.465
 
+   * - place-2 (in :doc:`cts-1`)
+     - 6cff832
+     - global placement, MAC channel 675 um
+     - +0.460
+     - 0
+     - not repaired
+     - not routed
+     - not run
+     - 1,110,424, 57%
+     - +1.881, +4.746
+     - +2.826, +5.325
+   * - cts-1 (:doc:`cts-1`)
+     - 6cff832
+     - scan stitch, clock trees, repair
+     - +0.164
+     - 0
+     - +0.030 (slow +0.008)
+     - not routed
+     - not run
+     - 1,217,566, 63%
+     - +1.512, +4.727
+     - +2.499, +5.171
+   * - route-1 (:doc:`route-1`)
+     - 6cff832
+     - global and detailed route, stopped
+     - -0.356 (global route)
+     - -0.763
+     - -0.098 (global route)
+     - 0
+     - 8,171 router violations
+     - not measured
+     - +0.807, +4.609
+     - +2.490, +5.137
+
 Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.

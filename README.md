@@ -18,38 +18,51 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Targets and results
 
-Figures come from the runs named: the placement from place-1 (RTL of commit
-2f71c61), the bench, coverage and mutants from commit 29ca4b7 with the
-cases of the following commit.
+Figures come from the runs named. The bench, coverage and mutant figures are
+from commit 6cff832 (the RTL of every run below), the placement from place-1
+(RTL of commit 2f71c61), and the clock-tree figures from cts-1 (commit
+6cff832). Records are in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
 | window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | bench `workload` |
 | bench agreement with the model | 100% | 100% in all 11 runs | bench |
-| coverage, lines and branches | 90% | passes | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | passes | `signoff --only mutants` |
+| coverage, lines and branches | 90% | passes, no exclusion | `signoff --only coverage` |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | `signoff --only mutants` |
 | cells | about 31,000 (estimate) | 27,275 after synthesis | sizing |
-| clk period, slow corner | 7.27 ns | +0.450 ns placed, ideal clocks | place-1 |
-| utilization, outline | 56%, 1.2:1 | 55.9%, 1.198:1 | place-1 |
-| hit links, fragment, ring, BIST, scan budgets | as locked | constrained, `--early` passes | place-1 |
-| static IR drop | 3% per rail | not yet measured | |
-| DRC, LVS | clean | not yet run | |
+| clk period, slow corner | 7.27 ns | +0.450 ns placed (ideal clocks), +0.164 ns after the tree | place-1, cts-1 |
+| hold, fast corner | 0 ns | +0.030 ns after the tree | cts-1 |
+| utilization, outline | 56%, 1.2:1 | 56.0%, 1.198:1, die 1546.56 x 1296.54 um | place-1 |
+| port budgets, derates, uncertainty | as locked | `signoff --early` passes in both modes | place-1 |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed by `make scan-sim` | cts-1 |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | synthesis |
+| routing, DRC, LVS, antennas | clean | not reached: the detailed route had about 8,000 violations after two iterations | route-1 |
+| static IR drop | 3% per rail | not measured | |
+| setup and hold after routing | 0 ns | not measured | |
 
 ## Status
 
+The design is not signed off. No whole `signoff run` has been made yet.
+
 Closed:
 
-- Specification, interface notes, review table and test plan.
+- Specification, interface notes, review table (R1 to R15) and test plan.
 - Bit-exact reference model, its self-tests and the generated bench cases.
 - RTL of every unit at full size (16 lanes), and the top-level testbench,
-  whose eleven runs agree with the model at 100%.
+  whose eleven runs agree with the model at 100%, with coverage and mutants
+  passing.
 - Constraints for the `func` and `shift` modes, and the flow through global
-  placement with scan replacement, timed at both corners.
+  placement with scan replacement, timed at both corners (CI runs it).
+- Scan stitching and clock trees, with setup and hold met at both corners
+  before routing, and the project's own scan shift and reset simulations.
 
 Open:
 
-- Scan stitching, clock trees, routing, GDS, hand-off views and the whole
-  sign-off run.
+- Detailed routing does not converge yet (Metal2 spacing and shorts), so
+  there is no GDS, hand-off view or whole sign-off run.
+- The `clk` tree has 1.14 ns of skew at the slow corner, which the sign-off
+  clocks check may not accept at the port registers.
+- The RTL is not frozen, and the outline is not yet a goal.
 - The specification's locked planned size is 62,000 cells, twice the
   requirements' estimate of about 31,000.
 
@@ -71,8 +84,11 @@ bench, coverage and mutants, takes the flow through global placement, runs
 `signoff --early` on the placed database and holds the placement to the
 floorplan targets.
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place` (one database per
-stage under `build/susak_cls/`), and `make bench` for the bench alone.
+Other targets: `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
+`route`, `finish` and `views` (one database per stage under
+`build/susak_cls/`), `make signoff` for every stage and the whole sign-off
+run, `make scan-sim` and `make xcheck` for the project's own simulations,
+and `make bench` for the bench alone.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
