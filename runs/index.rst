@@ -57,12 +57,12 @@ fast.
      - +2.499, +5.171
    * - route-1 (:doc:`route-1`)
      - 6cff832
-     - global and detailed route, stopped
+     - global and detailed route, antenna repair
      - -0.356 (global route)
      - -0.763
      - -0.098 (global route)
      - 0
-     - 8,171 router violations
+     - 0 router violations, 3 antenna nets left
      - not measured
      - +0.807, +4.609
      - +2.490, +5.137

@@ -36,7 +36,8 @@ from commit 6cff832 (the RTL of every run below), the placement from place-1
 | port budgets, derates, uncertainty | as locked | `signoff --early` passes in both modes | place-1 |
 | scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed by `make scan-sim` | cts-1 |
 | no unknown control output after reset | | `make xcheck` passes on RTL and netlist | synthesis |
-| routing, DRC, LVS, antennas | clean | not reached: the detailed route had about 8,000 violations after two iterations | route-1 |
+| routing | no router violation | 0 after five iterations (47 min) and a second route after antenna repair | route-1 |
+| antennas, DRC, LVS | clean | 3 antenna nets left in repair; DRC and LVS not run | route-1 |
 | static IR drop | 3% per rail | not measured | |
 | setup and hold after routing | 0 ns | not measured | |
 
@@ -58,8 +59,9 @@ Closed:
 
 Open:
 
-- Detailed routing does not converge yet (Metal2 spacing and shorts), so
-  there is no GDS, hand-off view or whole sign-off run.
+- Detailed routing converges with no router violation, but antenna repair
+  was still running, so there is no GDS, hand-off view or whole sign-off run
+  from this session.
 - The `clk` tree has 1.14 ns of skew at the slow corner, which the sign-off
   clocks check may not accept at the port registers.
 - The RTL is not frozen, and the outline is not yet a goal.
