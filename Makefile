@@ -26,6 +26,7 @@ PLACE_DB := $(BUILD_DIR)/place/place.odb
 SCAN_DB := $(BUILD_DIR)/scan/scan.odb
 CTS_DB := $(BUILD_DIR)/cts/cts.odb
 ROUTE_DB := $(BUILD_DIR)/route/route.odb
+ECO_DB := $(BUILD_DIR)/eco/eco.odb
 FINAL_DB := $(BUILD_DIR)/final/final.odb
 FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR := $(BUILD_DIR)/views
@@ -33,7 +34,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route finish views signoff clean-flow
+.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views signoff clean-flow
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -44,6 +45,7 @@ place: $(PLACE_DB)
 scan: $(SCAN_DB)
 cts: $(CTS_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 finish: $(FINAL_GDS)
 views: $(VIEW_LIBS)
 
@@ -75,7 +77,12 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRA
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
 
-$(FINAL_DB): $(ROUTE_DB) flow/finish.tcl $(FLOW_CONFIG)
+# Timing repair on extracted parasitics, with an incremental route.
+$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+$(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)
 	mkdir -p $(@D)
 	$(PLACE_ENV) $(OPENROAD_RUN) -log $(@D)/finish.log flow/finish.tcl
 
@@ -100,7 +107,8 @@ check-floorplan: $(PLACE_DB) $(FLOORPLAN_DB)
 
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/early \
-	  $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/final $(VIEWS_DIR)
+	  $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final \
+	  $(VIEWS_DIR)
 
 include ci.mk
 include scan.mk

@@ -24,6 +24,8 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer
 set_dont_use $dont_use
 
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/route.spef
+read_spef $out/route.spef
 
 # REPAIR ON EXTRACTED PARASITICS
 # Unchanged cells are locked, so that legalization moves only the new and resized ones.
@@ -93,6 +95,8 @@ write_db $out/eco.odb
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
 set report_dir $out
 source flow/timing_report.tcl
 source flow/clock_report.tcl

@@ -5,7 +5,7 @@ set out $::env(BUILD_DIR)/final
 file mkdir $out
 
 # READ
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db $::env(BUILD_DIR)/eco/eco.odb
 set block [ord::get_db_block]
 
 # CHECKS

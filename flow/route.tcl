@@ -120,6 +120,8 @@ write_db $out/route.odb
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/$design.spef
+read_spef $out/$design.spef
 set report_dir $out/detailed
 source flow/timing_report.tcl
 source flow/clock_report.tcl

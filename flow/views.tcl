@@ -20,6 +20,8 @@ read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
 extract_parasitics -ext_model_file $rcx_rules
+write_spef $out/${design}_$corner.spef
+read_spef $out/${design}_$corner.spef
 
 # TIMING MODEL
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
@@ -31,7 +33,6 @@ if {$corner ne "typical"} {
 # LAYOUT AND NETLIST VIEWS
 write_abstract_lef -bloat_occupied_layers $out/$design.lef
 write_verilog $out/$design.v
-write_spef $out/$design.spef
 write_sdc -no_timestamp $out/$design.sdc
 
 # PIN ORDER

@@ -62,8 +62,8 @@ fast.
      - -0.763
      - -0.098 (global route)
      - 0
-     - 0 router violations, 3 antenna nets left
-     - not measured
+     - 0 router violations, 0 antenna nets
+     - 1,228,773, 63%
      - +0.807, +4.609
      - +2.490, +5.137
 

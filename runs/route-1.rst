@@ -47,6 +47,17 @@ the router then converged:
 
 The router's check then found 37 nets breaking the antenna rule. Repair
 inserted 79 diodes, and a second detailed route cleared its 1,596 new
-violations in four iterations (9.6 minutes), leaving 3 antenna nets for a
-further round. The stage was still repairing antennas when this record was
-written, so its post-route timing is not in the table yet.
+violations in four iterations (9.6 minutes). A last round cleared the three
+antenna nets left:
+
+.. code-block:: text
+
+   route: 0 router markers, 0 nets with antenna violations
+   Design area 1228773 um^2 63% utilization.
+
+The routed database has no router marker and no antenna violation. Timing
+with parasitics extracted from the routed wires was not measured in this
+session, nor were fill, the GDS and the whole sign-off run, so the slack in
+the run table is still that of the global route.
+
+.. image:: route.png

@@ -8,7 +8,7 @@ smaller clusters directly, and sends one 64-bit result word per cluster to
 its fragment port. It is hardened as one flat IHP SG13G2 macro, `susak_cls`,
 at 137.5 MHz with seven SRAMs.
 
-![Placement of susak_cls](runs/place.png)
+![Routed susak_cls](runs/route.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -18,10 +18,9 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Targets and results
 
-Figures come from the runs named. The bench, coverage and mutant figures are
-from commit 6cff832 (the RTL of every run below), the placement from place-1
-(RTL of commit 2f71c61), and the clock-tree figures from cts-1 (commit
-6cff832). Records are in [runs/](runs/index.rst).
+Figures come from the runs named. The bench, coverage and mutant figures
+come from commit 6cff832, whose RTL is unchanged since. place-1 ran on the
+RTL of commit 2f71c61, and cts-1 and route-1 on that of commit 6cff832. Records are in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,8 +35,8 @@ from commit 6cff832 (the RTL of every run below), the placement from place-1
 | port budgets, derates, uncertainty | as locked | `signoff --early` passes in both modes | place-1 |
 | scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed by `make scan-sim` | cts-1 |
 | no unknown control output after reset | | `make xcheck` passes on RTL and netlist | synthesis |
-| routing | no router violation | 0 after five iterations (47 min) and a second route after antenna repair | route-1 |
-| antennas, DRC, LVS | clean | 3 antenna nets left in repair; DRC and LVS not run | route-1 |
+| routing, antennas | no violation | 0 router markers, 0 antenna nets | route-1 |
+| DRC, LVS | clean | not run | |
 | static IR drop | 3% per rail | not measured | |
 | setup and hold after routing | 0 ns | not measured | |
 
@@ -56,12 +55,14 @@ Closed:
   placement with scan replacement, timed at both corners (CI runs it).
 - Scan stitching and clock trees, with setup and hold met at both corners
   before routing, and the project's own scan shift and reset simulations.
+- Global and detailed routing on Metal2 to Metal5 with antenna repair,
+  clean by the router's own check.
 
 Open:
 
-- Detailed routing converges with no router violation, but antenna repair
-  was still running, so there is no GDS, hand-off view or whole sign-off run
-  from this session.
+- The routed database has no router marker and no antenna violation, but
+  fill, the GDS, the hand-off views, post-route timing with extracted
+  parasitics and the whole sign-off run were not reached in this session.
 - The `clk` tree has 1.14 ns of skew at the slow corner, which the sign-off
   clocks check may not accept at the port registers.
 - The RTL is not frozen, and the outline is not yet a goal.
