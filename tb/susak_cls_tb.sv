@@ -832,7 +832,7 @@ module susak_cls_tb;
     end
   end
 
-  // CORE HELPERS
+  // CORE TASKS
   task automatic core_cycles(input int count);
     repeat (count) @(posedge clk);
     #1;
