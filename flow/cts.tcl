@@ -103,6 +103,48 @@ foreach {inst pins} $sram_terms {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# CLOCK FANOUT
+# The tree builder can leave a level above the leaves with more loads than the kit allows (16 on the BIST port
+# tree). Such a net keeps half of its loads, and a copy of its buffer beside the other half drives the rest.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      lappend loads [list [[$term getBBox] xCenter] $term]
+    }
+  }
+  if {[llength $loads] <= $cts_cluster_size} {
+    continue
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "clock net [$net getName] has [llength $loads] loads and no tree buffer to copy"
+  }
+  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
+  set branch [odb::dbNet_create $block [$net getName]_copy]
+  $branch setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm X] connect $branch
+  set x 0
+  set y 0
+  foreach load $moved {
+    set term [lindex $load 1]
+    $term disconnect
+    $term connect $branch
+    incr x [[$term getBBox] xCenter]
+    incr y [[$term getBBox] yCenter]
+  }
+  $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  puts "cts: [$net getName] split, [llength $moved] of [llength $loads] loads on [$copy getName]"
+}
+
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1

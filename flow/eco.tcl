@@ -23,9 +23,9 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 set_dont_use $dont_use
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/route.spef
-read_spef $out/route.spef
+# Parasitics come from the route stage's own extraction, since extracting in this session would drop the
+# router's patches from the wires that are kept.
+read_spef $::env(BUILD_DIR)/route/$design.spef
 
 # REPAIR ON EXTRACTED PARASITICS
 # Unchanged cells are locked, so that legalization moves only the new and resized ones.
@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
+repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -43,7 +43,8 @@ foreach term [$block getBTerms] {
   if {$load eq ""} {
     continue
   }
-  set diode [odb::dbInst_create $block $diode_master [$term getName]_diode]
+  # Brackets are kept out of the name, since a SPEF reader takes them for a bus.
+  set diode [odb::dbInst_create $block $diode_master [string map {[ _ ] {}} [$term getName]]_diode]
   lassign [$load getLocation] x y
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED

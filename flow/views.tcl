@@ -27,7 +27,7 @@ read_spef $out/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
 if {$corner ne "typical"} {
-  return
+  exit
 }
 
 # LAYOUT AND NETLIST VIEWS

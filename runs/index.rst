@@ -71,3 +71,4 @@ Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.
 - :doc:`bench-1`: the bench on the RTL as Yosys reads it, and the mutants.
+- :doc:`signoff-1`: the first whole sign-off run, which the session's end cut short.

@@ -38,11 +38,15 @@ RTL of commit 2f71c61, and cts-1 and route-1 on that of commit 6cff832. Records 
 | routing, antennas | no violation | 0 router markers, 0 antenna nets | route-1 |
 | DRC, LVS | clean | not run | |
 | static IR drop | 3% per rail | not measured | |
-| setup and hold after routing | 0 ns | not measured | |
+| setup and hold after routing | 0 ns | setup -1.160 ns slow, hold -0.126 ns, before the ECO stage | signoff-1 |
 
 ## Status
 
-The design is not signed off. No whole `signoff run` has been made yet.
+The design is not signed off. The first whole `signoff run` (signoff-1) was
+cut short by the end of the session; of the checks that reported, the
+crossings, equivalence, structure, antenna, grid and placement checks pass,
+and slack (setup -1.160 ns on the core reset fanout, hold -0.126 ns on BIST
+data), electrical, clocks and parasitics fail.
 
 Closed:
 
@@ -60,9 +64,9 @@ Closed:
 
 Open:
 
-- The routed database has no router marker and no antenna violation, but
-  fill, the GDS, the hand-off views, post-route timing with extracted
-  parasitics and the whole sign-off run were not reached in this session.
+- The routed database has no router marker and no antenna violation. Its
+  whole sign-off run did not complete, the hand-off views were not built,
+  and the ECO stage that should close post-route timing has not been judged.
 - The `clk` tree has 1.14 ns of skew at the slow corner, which the sign-off
   clocks check may not accept at the port registers.
 - The RTL is not frozen, and the outline is not yet a goal.
