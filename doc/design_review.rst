@@ -103,8 +103,8 @@ Serious
        synchronizer. The ring reset reaches the core as a synchronous clear.
      - ``reset_core`` and ``reset_ring`` check the behaviour, and
        ``reset_ring`` also a ring reset with a weight write held. The core has
-       no asynchronously reset register by construction; the sign-off
-       crossings check, which will confirm it, has not run yet.
+       no asynchronously reset register, and the sign-off crossings check
+       passes on the routed design (signoff-1).
    * - R14
      - Cutting clusters at 64 hits dropped rows 6 and 7 of an 8x10 cluster
        sent row by row, which belong inside the window.
