@@ -112,4 +112,19 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 40
 
 # EXTRACTION
+# The rules are nominal. Sign-off's slow and fast corners lie about 11% above and below them (the sign-off
+# command's timing notes); the flow takes 12% for a little margin.
 set rcx_rules $platform_dir/rcx_patterns.rules
+set rc_scale(slow) 1.12
+set rc_scale(typical) 1.0
+set rc_scale(fast) 0.88
+
+# One SPEF for each corner, each from an extraction of its own, so that no scaling compounds. Extraction
+# changes the database, which is written before this is called.
+proc write_corner_spefs {dir names} {
+  foreach corner $names {
+    extract_parasitics -ext_model_file $::rcx_rules
+    adjust_rc -cc_factor $::rc_scale($corner) -gndc_factor $::rc_scale($corner)
+    write_spef $dir/${::design}_$corner.spef
+  }
+}

@@ -103,46 +103,108 @@ foreach {inst pins} $sram_terms {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# CLOCK FANOUT
-# The tree builder can leave a level above the leaves with more loads than the kit allows (16 on the BIST port
-# tree). Such a net keeps half of its loads, and a copy of its buffer beside the other half drives the rest.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# CLOCK NET SPLITS
+# The tree builder can leave a net with more loads than the kit allows (16 on the BIST port tree), or a leaf
+# with registers on both sides of an SRAM, whose route then runs round the SRAM's end with a slow edge. Such a
+# net keeps part of its loads, and a copy of its buffer beside the others drives those.
+proc split_clock_net {net driver loads} {
+  # The copy hangs on the net that drives the buffer, so that net must have room for one more load.
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
+    puts "cts: [$net getName] not split, since [$parent getName] has no room for another buffer"
+    return
   }
-  set loads {}
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    } elseif {[$term isInputSignal]} {
-      lappend loads [list [[$term getBBox] xCenter] $term]
-    }
-  }
-  if {[llength $loads] <= $cts_cluster_size} {
-    continue
-  }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    error "clock net [$net getName] has [llength $loads] loads and no tree buffer to copy"
-  }
-  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_copy]
-  set branch [odb::dbNet_create $block [$net getName]_copy]
+  set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_copy[incr ::copies]]
+  set branch [odb::dbNet_create $::block [$copy getName]_net]
   $branch setSigType CLOCK
   [$copy findITerm A] connect [[$driver findITerm A] getNet]
   [$copy findITerm X] connect $branch
   set x 0
   set y 0
-  foreach load $moved {
-    set term [lindex $load 1]
-    $term disconnect
-    $term connect $branch
+  foreach term $loads {
     incr x [[$term getBBox] xCenter]
     incr y [[$term getBBox] yCenter]
+    $term disconnect
+    $term connect $branch
   }
-  $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $copy setPlacementStatus PLACED
-  puts "cts: [$net getName] split, [llength $moved] of [llength $loads] loads on [$copy getName]"
+  puts "cts: [$net getName] split, [llength $loads] loads on [$copy getName]"
+}
+
+proc clock_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+set copies 0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {[llength [clock_loads $net]] > $cts_cluster_size} {
+      error "clock net [$net getName] has more than $cts_cluster_size loads and no tree buffer to copy"
+    }
+    continue
+  }
+  # Only leaves are split round an SRAM. A level above them keeps its buffers where the tree builder
+  # balanced them.
+  set leaf 1
+  foreach term [clock_loads $net] {
+    if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  set driver_y [[[$driver findITerm X] getBBox] yCenter]
+  foreach box [expr {$leaf ? $macro_boxes : {}}] {
+    set across {}
+    foreach term [clock_loads $net] {
+      set x [[$term getBBox] xCenter]
+      set y [[$term getBBox] yCenter]
+      if {$x > [$box xMin] && $x < [$box xMax] && (($driver_y < [$box yMin] && $y > [$box yMax]) \
+          || ($driver_y > [$box yMax] && $y < [$box yMin]))} {
+        lappend across $term
+      }
+    }
+    if {[llength $across]} {
+      split_clock_net $net $driver $across
+    }
+  }
+  set loads {}
+  foreach term [clock_loads $net] {
+    lappend loads [list [[$term getBBox] xCenter] $term]
+  }
+  if {[llength $loads] > $cts_cluster_size} {
+    set moved {}
+    foreach load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+      lappend moved [lindex $load 1]
+    }
+    split_clock_net $net $driver $moved
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $cts_cluster_size} {
+    puts "cts: warning: clock net [$net getName] keeps [llength [clock_loads $net]] loads"
+  }
 }
 
 # PROPAGATED CLOCKS

@@ -23,28 +23,29 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 set_dont_use $dont_use
 
-# Parasitics come from the route stage's own extraction, since extracting in this session would drop the
-# router's patches from the wires that are kept.
-read_spef $::env(BUILD_DIR)/route/$design.spef
+# PARASITICS
+# The route stage's extraction, with each corner's capacitance as sign-off scales it.
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD_DIR)/route/${design}_$corner.spef
+}
 
 # REPAIR ON EXTRACTED PARASITICS
 # Unchanged cells are locked, so that legalization moves only the new and resized ones.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before $inst [[$inst getMaster] getName]
 }
 remove_fillers
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
-  if {![dict exists $before $inst] || [lindex [dict get $before $inst] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } else {
+  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
+  } else {
+    incr changed
   }
 }
 detailed_placement
@@ -53,31 +54,29 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-puts "eco: [llength $changed] cells added or resized"
-
-# The wires of every net on a changed cell are taken up and routed again.
-set nets {}
-foreach inst $changed {
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $net 1
-    }
-  }
-}
-foreach net [dict keys $nets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
+check_placement -verbose
+puts "eco: $changed cells added or resized"
 
 # ROUTE
+# Every signal is routed again. Routing only the touched nets left pins of untouched cells without an access
+# point (DRT-1231), and the router reworked most of the design all the same.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt
 repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 2} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
 global_connect
 
 set markers 0
@@ -95,9 +94,12 @@ if {$markers || $antennas} {
 write_db $out/eco.odb
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+write_corner_spefs $out $corners
+foreach corner $corners {
+  read_spef -corner $corner $out/${design}_$corner.spef
+}
+# Nets whose pins the extracted wiring does not reach.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set report_dir $out
 source flow/timing_report.tcl
 source flow/clock_report.tcl

@@ -120,9 +120,12 @@ if {$markers || $antennas} {
 write_db $out/route.odb
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/$design.spef
-read_spef $out/$design.spef
+write_corner_spefs $out $corners
+foreach corner $corners {
+  read_spef -corner $corner $out/${design}_$corner.spef
+}
+# Nets whose pins the extracted wiring does not reach.
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 set report_dir $out/detailed
 source flow/timing_report.tcl
 source flow/clock_report.tcl

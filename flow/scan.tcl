@@ -7,7 +7,6 @@ file mkdir $out
 # READ
 read_db $::env(BUILD_DIR)/place/place.odb
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 define_corners {*}$corners
 foreach corner $corners {

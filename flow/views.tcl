@@ -19,8 +19,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform_dir/setRC.tcl
 
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/${design}_$corner.spef
+write_corner_spefs $out [list $corner]
 read_spef $out/${design}_$corner.spef
 
 # TIMING MODEL
