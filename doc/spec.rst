@@ -491,12 +491,23 @@ Floorplan
 ---------
 
 The data flow runs west to east. Macros take 477,496 um2. The outline is a
-rectangle of about 1.2:1 at a starting utilization of 56% (cells and macros
-over the core). ``flow/floorplan.tcl`` derives it from the synthesized
-netlist after scan replacement. With the current RTL that is 33,434 cells of
-609,961 um2, so the core must hold 1,087,457 / 0.56 = 1,941,900 um2, which
-gives a core of 1526.40 x 1273.86 um on the site grid and a die of
-1546.56 x 1296.54 um. The outline is fixed at RTL freeze.
+rectangle of 1.2:1 (width to height) at a starting utilization of 56% (cells
+and macros over the core). ``flow/floorplan.tcl`` derives it from the
+synthesized netlist after scan replacement, which with the frozen RTL is
+33,494 cells of 610,596 um2 (floorplan log; the RTL is frozen at commit
+6cff832):
+
+- core area: (610,596 + 477,496) / 0.56 = 1,943,021 um2;
+- core width: sqrt(1,943,021 x 1.2) = 1526.97 um, rounded to a multiple of
+  1.44 um (the width of an sg13g2_inv_1, three sites): 1526.40 um;
+- core height: 1,943,021 / 1526.40 = 1272.94 um, rounded to whole rows of
+  3.78 um: 337 rows, 1273.86 um (1,944,420 um2, 56.0% utilization);
+- die: the core plus margins of 10.08 um (21 sites) east and west and
+  11.34 um (3 rows) north and south, 1546.56 x 1296.54 um, 2,005,177 um2.
+
+The frozen outline is a die of 1546.56 x 1296.54 um with a core of
+1526.40 x 1273.86 um at (10.08, 11.34) um; the sign-off configuration holds
+the die area to it as a goal. The outline changes only with a new RTL freeze.
 
 - West: the hit banks in two facing pairs (bank 0 mirrored under bank 1, bank
   2 mirrored under bank 3), each pair's pin channel opening onto the west edge
@@ -512,11 +523,12 @@ gives a core of 1526.40 x 1273.86 um on the site grid and a die of
 
 The hit banks stand in a 120 um west strip (x = 129.60 um), each pair
 centred at a quarter and three quarters of the core height with a 120 um
-channel between its facing pin edges. The weight SRAMs sit flush east and
-centred vertically with a 240 um MAC channel between them, and the reorder
-SRAM flush north-east with at least 120 um below it. Halos are 40 um with
-their rows cut, and soft blockages 40 um deep close both mouths of every
-channel between facing SRAMs.
+channel between its facing pin edges. The reorder SRAM sits flush north-east,
+its pins facing south onto a 200 um channel for the result packer and
+fragment builder. The weight SRAMs sit flush east below it, facing each other
+across a 675 um MAC channel, with weight SRAM 0 on the south halo (placed at
+y = 52.92 um and y = 846.72 um). Halos are 40 um with their rows cut, and soft
+blockages 40 um deep close both mouths of every channel between facing SRAMs.
 
 Link N's pins sit on the west edge on Metal3, centred on bank N at a 3.36 um
 pitch in bit order, then valid and ready. The fragment port sits on the east
