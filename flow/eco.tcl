@@ -36,6 +36,32 @@ foreach inst [$block getInsts] {
   dict set before $inst [[$inst getMaster] getName]
 }
 remove_fillers
+
+# CLOCK LEAVES
+# A tree buffer whose routed net gives its clock pins a slow edge (over 0.2 ns at the slow corner, which puts
+# the typical corner near sign-off's 150 ps) takes the next larger size.
+set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set slew 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver ne "" && $slew > 0.2 && [dict exists $larger [[$driver getMaster] getName]]} {
+    set master [dict get $larger [[$driver getMaster] getName]]
+    puts [format "eco: %s drives %s with %.3f ns of slew, now %s" [$driver getName] [$net getName] $slew $master]
+    replace_cell [$driver getName] $master
+  }
+}
+
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
