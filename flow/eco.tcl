@@ -37,6 +37,31 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# IDLE TREE BUFFERS
+# A tree buffer whose loads all went to its copy in the tree stage drives nothing, and goes.
+set idle 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    } elseif {[$term isInputSignal]} {
+      incr loads
+    }
+  }
+  if {!$loads && $driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]] \
+      && ![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr idle
+  }
+}
+puts "eco: $idle idle tree buffers removed"
+
 # CLOCK LEAVES
 # A tree buffer whose routed net gives its clock pins a slow edge (over 0.2 ns at the slow corner, which puts
 # the typical corner near sign-off's 150 ps) takes the next larger size.
