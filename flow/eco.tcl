@@ -63,9 +63,51 @@ foreach net [$block getNets] {
 puts "eco: $idle idle tree buffers removed"
 
 # CLOCK LEAVES
-# A tree buffer whose routed net gives its clock pins a slow edge (over 0.2 ns at the slow corner, which puts
-# the typical corner near sign-off's 150 ps) takes the next larger size.
+# A tree buffer whose routed net gives its clock pins a slow edge (over 0.18 ns at the slow corner, which puts
+# the typical corner near sign-off's 150 ps) takes the next larger size. One that is already the largest keeps
+# its nearer loads, and a copy of it, placed among the farther half, drives those.
 set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+set copies 0
+proc clock_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+proc split_far_loads {net driver} {
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
+    puts "eco: warning: [$net getName] not split, since [$parent getName] has no room for another buffer"
+    return
+  }
+  lassign [$driver getLocation] dx dy
+  set loads {}
+  foreach term [clock_loads $net] {
+    set box [$term getBBox]
+    lappend loads [list [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy)}] $term]
+  }
+  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_far[incr ::copies]]
+  set branch [odb::dbNet_create $::block [$copy getName]_net]
+  $branch setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm X] connect $branch
+  set x 0
+  set y 0
+  foreach load $moved {
+    set term [lindex $load 1]
+    incr x [[$term getBBox] xCenter]
+    incr y [[$term getBBox] yCenter]
+    $term disconnect
+    $term connect $branch
+  }
+  $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  puts "eco: [$net getName] split, [llength $moved] farther loads on [$copy getName]"
+}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -80,10 +122,16 @@ foreach net [$block getNets] {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
   }
-  if {$driver ne "" && $slew > 0.2 && [dict exists $larger [[$driver getMaster] getName]]} {
+  if {$driver eq "" || $slew <= 0.18 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    continue
+  }
+  if {[dict exists $larger [[$driver getMaster] getName]]} {
     set master [dict get $larger [[$driver getMaster] getName]]
     puts [format "eco: %s drives %s with %.3f ns of slew, now %s" [$driver getName] [$net getName] $slew $master]
     replace_cell [$driver getName] $master
+  } elseif {[llength [clock_loads $net]] > 1} {
+    puts [format "eco: %s drives %s with %.3f ns of slew" [$driver getName] [$net getName] $slew]
+    split_far_loads $net $driver
   }
 }
 
