@@ -34,7 +34,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl
 
-.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views signoff clean-flow
+.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views congestion signoff clean-flow
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -88,6 +88,15 @@ $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)
 
 $(FINAL_GDS): $(FINAL_DB) flow/stream.py
 	$(PYTHON_EXE) flow/stream.py $(DESIGN) $(BUILD_DIR)/final/$(DESIGN).def $@
+
+# Routed-track utilization map of the final layout, for the run records.
+CONGESTION_MAP := $(BUILD_DIR)/final/congestion.png
+SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+congestion: $(CONGESTION_MAP)
+$(CONGESTION_MAP): $(FINAL_DB) flow/congestion_map.py
+	$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/final/$(DESIGN).def $@ \
+	  $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,--macro-size \
+	  $(macro)=$(shell awk '/SIZE/ {print $$2 "," $$4; exit}' $(SRAM_LEF_DIR)/$(macro).lef)) | tee $(@D)/congestion.txt
 
 # The typical session also writes the LEF, netlist, SPEF, SDC and pin order.
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
