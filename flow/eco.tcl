@@ -30,10 +30,11 @@ foreach corner $corners {
 }
 
 # REPAIR ON EXTRACTED PARASITICS
-# Unchanged cells are locked, so that legalization moves only the new and resized ones.
+# Unchanged cells are locked, so that legalization moves only the new and resized ones. Cells are known by name,
+# since a new one can take the handle of one destroyed here.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before $inst [[$inst getMaster] getName]
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 
@@ -141,7 +142,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 set changed 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before $inst] && [dict get $before $inst] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   } else {
     incr changed
