@@ -103,10 +103,11 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTR
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(@D)/$*.log flow/views.tcl
 
-# The project's own scan shift and reset simulations run ahead of the sign-off command.
-signoff: $(FINAL_GDS) views
+# The project's own scan shift and reset simulations run ahead of the sign-off command. SIGNOFF_FLAGS=--record
+# writes the run's figures to runs/signoff.csv, which later runs are held to.
+signoff: $(FINAL_GDS) views congestion
 	$(MAKE) scan-sim xcheck
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(BUILD_DIR)/early -j $(NUM_THREADS)
