@@ -170,7 +170,7 @@ repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 2} {incr round} {
+for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 4} {incr round} {
   remove_fillers
   repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
   filler_placement $fill_cells
