@@ -33,9 +33,27 @@ foreach corner $corners {
 # Unchanged cells are locked, so that legalization moves only the new and resized ones. Cells are known by name,
 # since a new one can take the handle of one destroyed here.
 set before {}
+set places {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
+# Each net's pins, so that a net that gains or loses one is routed again.
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
+}
+set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment
+global_route -start_incremental
 remove_fillers
 
 # IDLE TREE BUFFERS
@@ -158,15 +176,63 @@ check_placement -verbose
 puts "eco: $changed cells added or resized"
 
 # ROUTE
-# Every signal is routed again. Routing only the touched nets left pins of untouched cells without an access
-# point (DRT-1231), and the router reworked most of the design all the same.
+# Only the nets of new, resized or moved cells, and of the cells beside them in their rows, are routed again;
+# every other net keeps the wiring that the repair was judged on. A whole new route moved long nets far enough
+# to undo the repair (run signoff-2).
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
+      || [dict get $places $name] ne [$inst getLocation]} {
+    lappend touched $inst
+  }
+}
+# Cells are binned by row and 10 um of x, so that the neighbours of a touched cell are found quickly.
+set bins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend bins "[$box yMin],[expr {[$box xMin] / 10000}]" $inst
+  }
+}
+set reach 2000
+set dirty {}
+foreach inst $touched {
+  set box [$inst getBBox]
+  foreach bin [list [expr {[$box xMin] / 10000 - 1}] [expr {[$box xMin] / 10000}] [expr {[$box xMin] / 10000 + 1}]] {
+    if {![dict exists $bins "[$box yMin],$bin"]} {
+      continue
+    }
+    foreach other [dict get $bins "[$box yMin],$bin"] {
+      set near [$other getBBox]
+      if {[$near xMax] + $reach < [$box xMin] || [$near xMin] - $reach > [$box xMax]} {
+        continue
+      }
+      foreach term [$other getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set dirty [$net getName] $net
+        }
+      }
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && (![dict exists $net_pins_before [$net getName]] \
+      || [dict get $net_pins_before [$net getName]] ne [net_pins $net])} {
+    dict set dirty [$net getName] $net
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt
-repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+puts "eco: [llength $touched] cells touched, [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
 filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
