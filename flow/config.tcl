@@ -111,6 +111,13 @@ set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 40
 
+# REPAIR AFTER THE TREE
+# Estimated capacitance read 20 to 25% below sign-off's slow-corner extraction on nets that route as estimated
+# (route-2), and repair_design left nets of 1.4 mm unbuffered. From global routing on, repair works to limits
+# 30% tighter and buffers nets longer than 600 um.
+set repair_margin 30
+set repair_wire_length 600
+
 # EXTRACTION
 # The rules are nominal. Sign-off's slow and fast corners lie about 11% above and below them (the sign-off
 # command's timing notes); the flow takes 12% for a little margin.

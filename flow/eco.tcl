@@ -154,7 +154,7 @@ foreach net [$block getNets] {
   }
 }
 
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 

@@ -55,24 +55,6 @@ puts "route: $diodes input diodes"
 detailed_placement
 check_placement -verbose
 
-# SRAM BLOCKAGES
-# The SRAMs' own obstructions on the vertical layers, Metal2 and Metal4, leave gaps that the global router
-# counts as capacity (Metal3 is blocked whole), so it ran vertical nets straight over them. The detailed router
-# could not, and took those nets round the west end of the weight SRAMs, up to four times their estimated
-# length (route-2). Blocking Metal2 and Metal4 over each SRAM puts the detour into the global route, so that
-# the repair below sees it. The blockage stays 1 um inside the outline, clear of the pins on its edge.
-set tech [[$block getDataBase] getTech]
-set inset [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    foreach layer {Metal2 Metal4} {
-      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $inset}] \
-        [expr {[$box yMin] + $inset}] [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
-    }
-  }
-}
-
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $route_layer_min-$route_layer_max $route_adjustment
 global_route -guide_file $out/route.guide -congestion_report_file $out/congestion.rpt -verbose
@@ -82,7 +64,7 @@ global_route -guide_file $out/route.guide -congestion_report_file $out/congestio
 # SRAM 1, and only their routed length shows how far.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
