@@ -77,10 +77,15 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRA
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
 
-# Timing repair on extracted parasitics, with an incremental route.
-$(ECO_DB): $(ROUTE_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+# Timing repair on extracted parasitics, with an incremental route, in two passes.
+ECO_PASS1_DB := $(BUILD_DIR)/eco/pass1/eco.odb
+$(ECO_PASS1_DB): $(ROUTE_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
-	$(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+	ECO_PASS=1 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+$(ECO_DB): $(ECO_PASS1_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	ECO_PASS=2 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)
 	mkdir -p $(@D)

@@ -1,11 +1,22 @@
 source flow/config.tcl
 set_thread_count $threads
 
-set out $::env(BUILD_DIR)/eco
+# Two passes, each in a session of its own: the first repairs on the route stage's extraction, the second on the
+# first's, which sees the wiring of the nets that the first pass added or routed again.
+set pass $::env(ECO_PASS)
+if {$pass == 1} {
+  set source $::env(BUILD_DIR)/route
+  set source_db $source/route.odb
+  set out $::env(BUILD_DIR)/eco/pass1
+} else {
+  set source $::env(BUILD_DIR)/eco/pass1
+  set source_db $source/eco.odb
+  set out $::env(BUILD_DIR)/eco
+}
 file mkdir $out
 
 # READ
-read_db $::env(BUILD_DIR)/route/route.odb
+read_db $source_db
 set block [ord::get_db_block]
 
 define_corners {*}$corners
@@ -24,9 +35,9 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer
 set_dont_use $dont_use
 
 # PARASITICS
-# The route stage's extraction, with each corner's capacitance as sign-off scales it.
+# The previous stage's extraction, with each corner's capacitance as sign-off scales it.
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD_DIR)/route/${design}_$corner.spef
+  read_spef -corner $corner $source/${design}_$corner.spef
 }
 
 # REPAIR ON EXTRACTED PARASITICS
@@ -79,7 +90,7 @@ foreach net [$block getNets] {
     incr idle
   }
 }
-puts "eco: $idle idle tree buffers removed"
+puts "eco $pass: $idle idle tree buffers removed"
 
 # CLOCK LEAVES
 # A tree buffer whose routed net gives its clock pins a slow edge (over 0.18 ns at the slow corner, which puts
@@ -99,7 +110,7 @@ proc clock_loads {net} {
 proc split_far_loads {net driver} {
   set parent [[$driver findITerm A] getNet]
   if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
-    puts "eco: warning: [$net getName] not split, since [$parent getName] has no room for another buffer"
+    puts "eco $::pass: warning: [$net getName] not split, since [$parent getName] has no room for another buffer"
     return
   }
   lassign [$driver getLocation] dx dy
@@ -109,7 +120,7 @@ proc split_far_loads {net driver} {
     lappend loads [list [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy)}] $term]
   }
   set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
-  set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_far[incr ::copies]]
+  set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_far${::pass}_[incr ::copies]]
   set branch [odb::dbNet_create $::block [$copy getName]_net]
   $branch setSigType CLOCK
   [$copy findITerm A] connect $parent
@@ -125,7 +136,7 @@ proc split_far_loads {net driver} {
   }
   $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
   $copy setPlacementStatus PLACED
-  puts "eco: [$net getName] split, [llength $moved] farther loads on [$copy getName]"
+  puts "eco $::pass: [$net getName] split, [llength $moved] farther loads on [$copy getName]"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -146,10 +157,10 @@ foreach net [$block getNets] {
   }
   if {[dict exists $larger [[$driver getMaster] getName]]} {
     set master [dict get $larger [[$driver getMaster] getName]]
-    puts [format "eco: %s drives %s with %.3f ns of slew, now %s" [$driver getName] [$net getName] $slew $master]
+    puts [format "eco $pass: %s drives %s with %.3f ns of slew, now %s" [$driver getName] [$net getName] $slew $master]
     replace_cell [$driver getName] $master
   } elseif {[llength [clock_loads $net]] > 1} {
-    puts [format "eco: %s drives %s with %.3f ns of slew" [$driver getName] [$net getName] $slew]
+    puts [format "eco $pass: %s drives %s with %.3f ns of slew" [$driver getName] [$net getName] $slew]
     split_far_loads $net $driver
   }
 }
@@ -173,7 +184,7 @@ foreach inst [$block getInsts] {
   }
 }
 check_placement -verbose
-puts "eco: $changed cells added or resized"
+puts "eco $pass: $changed cells added or resized"
 
 # ROUTE
 # Only the nets of new, resized or moved cells, and of the cells beside them in their rows, are routed again;
@@ -231,7 +242,7 @@ foreach net [dict values $dirty] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [llength $touched] cells touched, [dict size $dirty] nets routed again"
+puts "eco $pass: [llength $touched] cells touched, [dict size $dirty] nets routed again"
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 filler_placement $fill_cells
 global_connect
@@ -252,7 +263,7 @@ if {[file exists $out/drc.rpt]} {
   close $handle
 }
 set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "eco: $markers router markers, $antennas nets with antenna violations"
+puts "eco $pass: $markers router markers, $antennas nets with antenna violations"
 if {$markers || $antennas} {
   write_db $out/eco_failed.odb
   error "the ECO route left $markers markers and $antennas antenna violations"
