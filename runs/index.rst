@@ -67,8 +67,55 @@ fast.
      - +0.807, +4.609
      - +2.490, +5.137
 
+   * - cts-2 (:doc:`route-2`)
+     - 6cff832
+     - rebuilt from a clean folder: scan stitch, clock trees, repair
+     - +0.115
+     - 0
+     - +0.030 (slow +0.008)
+     - not routed
+     - not run
+     - 1,218,402, 63%
+     - +1.512, +4.720
+     - +2.499, +5.171
+   * - route-2 (:doc:`route-2`)
+     - 6cff832
+     - global and detailed route, antenna repair, extracted
+     - -1.593 (-0.379 global route)
+     - -25.173
+     - -0.049 (slow -0.098)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1,228,031, 63%
+     - +0.663, +4.719
+     - +2.460, +5.469
+   * - eco-2 (:doc:`route-2`)
+     - 6cff832
+     - incremental ECO on extracted wiring
+     - -1.152
+     - -20.949
+     - -0.081 (slow -0.056)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 753,260 (sign-off)
+     - +0.635, +4.722
+     - +2.436, +5.477
+   * - signoff-2 (:doc:`signoff-2`)
+     - 6cff832
+     - whole sign-off run on eco-2
+     - -1.152
+     - -20.95
+     - -0.100 (slow -0.055)
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177
+     - (flow report)
+     - (flow report)
+
 Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.
 - :doc:`bench-1`: the bench on the RTL as Yosys reads it, and the mutants.
 - :doc:`signoff-1`: the first whole sign-off run, which the session's end cut short.
+- :doc:`signoff-2`: the first complete sign-off run, with worst paths, DRC, LVS, IR drop and power.
+- ``congestion.png``: routed-track utilization of eco-2 (``make congestion``; blue under 40%, green to 60%, yellow to 80%, grey the SRAMs).

@@ -18,60 +18,76 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Targets and results
 
-Figures come from the runs named. The bench, coverage and mutant figures
-come from commit 6cff832, whose RTL is unchanged since. place-1 ran on the
-RTL of commit 2f71c61, and cts-1 and route-1 on that of commit 6cff832. Records are in [runs/](runs/index.rst).
+The RTL is frozen at commit 6cff832 (no RTL change since). The frozen outline
+is a die of 1546.56 x 1296.54 um (2,005,177 um2) with a core of
+1526.40 x 1273.86 um at (10.08, 11.34) um, derived from the synthesized
+netlist at 56% utilization and 1.2:1 in [doc/spec.rst](doc/spec.rst), section
+Floorplan; the sign-off configuration holds the die area to it as a goal.
+Later RTL changes need a reason from a report, a review or a failing test.
+
+Figures below come from the runs named, on that RTL. The layout figures are
+those of sign-off run signoff-2, on the flow of commit 2ee66ca. Records are
+in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | bench `workload` |
-| bench agreement with the model | 100% | 100% in all 11 runs | bench |
-| coverage, lines and branches | 90% | passes, no exclusion | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | `signoff --only mutants` |
-| cells | about 31,000 (estimate) | 27,275 after synthesis | sizing |
-| clk period, slow corner | 7.27 ns | +0.450 ns placed (ideal clocks), +0.164 ns after the tree | place-1, cts-1 |
-| hold, fast corner | 0 ns | +0.030 ns after the tree | cts-1 |
-| utilization, outline | 56%, 1.2:1 | 56.0%, 1.198:1, die 1546.56 x 1296.54 um | place-1 |
-| port budgets, derates, uncertainty | as locked | `signoff --early` passes in both modes | place-1 |
-| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed by `make scan-sim` | cts-1 |
-| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | synthesis |
-| routing, antennas | no violation | 0 router markers, 0 antenna nets | route-1 |
-| DRC, LVS | clean | not run | |
-| static IR drop | 3% per rail | not measured | |
-| setup and hold after routing | 0 ns | setup -1.160 ns slow, hold -0.126 ns, before the ECO stage | signoff-1 |
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-2 (bench, goals) |
+| bench agreement with the model | 100% | 100% in all 11 runs | signoff-2 (bench) |
+| coverage, lines and branches | 90% | passes, no exclusion | signoff-2 (coverage), CI |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-2 (mutants), CI |
+| cells | about 31,000 (estimate) | 27,324 mapped cells after synthesis | signoff-2 (size) |
+| outline | 56%, 1.2:1 | die 1546.56 x 1296.54 um, goal met | signoff-2 (goals) |
+| clk period, slow corner | 7.27 ns | setup -1.152 ns (54 endpoints) | signoff-2 |
+| clk period, typical and fast | 7.27 ns | setup +1.807 ns and +2.460 ns | signoff-2 |
+| hold, every corner and mode | 0 ns | -0.100 ns fast, -0.055 ns slow | signoff-2 |
+| stall and weight-broadcast endpoints | met | +0.635 / +2.436 ns slow, +4.722 / +5.477 ns fast | route-2 (ECO report) |
+| port registers near the mean clock arrival | 500 ps | 0.267 ns worst, 0 of 330 over | signoff-2 (clocks) |
+| clock-pin slew, typical corner | 150 ps | 1 pin at 165 ps | signoff-2 (clocks) |
+| slew, capacitance, fanout | Liberty's limits | 63 slew and 38 capacitance pins over, slow | signoff-2 (electrical) |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-2 (`make scan-sim`) |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-2 |
+| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-2 (routing, antenna) |
+| DRC, LVS | clean | 0 DRC violations (862 rules), 0 opens, 0 shorts | signoff-2 (drc, lvs) |
+| static IR drop | 3% per rail | VDD 0.115%, VSS 0.148% | signoff-2 (ir) |
+| power, bench workload, typical | | 19.07 mW | signoff-2 (power) |
+| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-2 (equiv, rtl, gatesim) |
 
 ## Status
 
-The design is not signed off. The first whole `signoff run` (signoff-1) was
-cut short by the end of the session; of the checks that reported, the
-crossings, equivalence, structure, antenna, grid and placement checks pass,
-and slack (setup -1.160 ns on the core reset fanout, hold -0.126 ns on BIST
-data), electrical, clocks and parasitics fail.
+The design is not signed off. The whole `signoff run` on the routed GDS
+(signoff-2) completed: every check but slack, clocks and electrical passes,
+DRC and LVS among them. The misses stand in [signoff/pending](signoff/pending)
+with their figures.
 
 Closed:
 
 - Specification, interface notes, review table (R1 to R15) and test plan.
 - Bit-exact reference model, its self-tests and the generated bench cases.
-- RTL of every unit at full size (16 lanes), and the top-level testbench,
-  whose eleven runs agree with the model at 100%, with coverage and mutants
-  passing.
-- Constraints for the `func` and `shift` modes, and the flow through global
-  placement with scan replacement, timed at both corners (CI runs it).
-- Scan stitching and clock trees, with setup and hold met at both corners
-  before routing, and the project's own scan shift and reset simulations.
-- Global and detailed routing on Metal2 to Metal5 with antenna repair,
-  clean by the router's own check.
+- RTL of every unit at full size (16 lanes), frozen, and the top-level
+  testbench, whose eleven runs agree with the model at 100%, with coverage
+  and mutants passing in CI.
+- Constraints for the `func` and `shift` modes; flow from synthesis through
+  scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
+  repair, a scripted incremental ECO, fill and GDS, with hand-off views
+  (LEF, Liberty at slow, typical and fast from one session each, netlist,
+  SPEF, SDC, pin order) built by `make views`.
+- DRC, LVS, antenna, IR drop, power, equivalence, gate-level simulation,
+  crossings and goals pass in sign-off.
 
 Open:
 
-- The routed database has no router marker and no antenna violation. Its
-  whole sign-off run did not complete, the hand-off views were not built,
-  and the ECO stage that should close post-route timing has not been judged.
-- The `clk` tree has 1.14 ns of skew at the slow corner, which the sign-off
-  clocks check may not accept at the port registers.
-- The RTL is not frozen, and the outline is not yet a goal.
+- Setup at the slow corner: -1.152 ns on the BIST read-data path into
+  `bist_dout`, whose nets from the SRAM owners' registers route round the
+  west end of weight SRAM 1, several times their estimated length.
+- Hold: -0.100 ns at the fast corner on the BIST per-SRAM data registers'
+  scan paths and the reorder SRAM's BIST data pins.
+- Electrical: 63 slew and 38 capacitance violations at the slow corner on
+  the same long nets; one register clock pin at 165 ps at the typical corner.
+- The `clk` tree has 1.1 to 1.5 ns of skew at the slow corner; the port
+  registers are within sign-off's 500 ps of the mean.
 - The specification's locked planned size is 62,000 cells, twice the
   requirements' estimate of about 31,000.
+- The sign-off figures are not yet recorded in `runs/signoff.csv`.
 
 ## Use
 
@@ -92,10 +108,12 @@ bench, coverage and mutants, takes the flow through global placement, runs
 floorplan targets.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
-`route`, `finish` and `views` (one database per stage under
-`build/susak_cls/`), `make signoff` for every stage and the whole sign-off
-run, `make scan-sim` and `make xcheck` for the project's own simulations,
-and `make bench` for the bench alone.
+`route`, `eco`, `finish`, `views` and `congestion` (one database per stage
+under `build/susak_cls/`), `make signoff` for every stage and the whole
+sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), `make
+scan-sim` and `make xcheck` for the project's own simulations, and `make
+bench` for the bench alone. A rebuild from a clean checkout to the end of
+`make signoff` takes about two hours on eight threads.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
