@@ -112,10 +112,45 @@ fast.
      - (flow report)
      - (flow report)
 
+   * - route-3 (:doc:`route-3`)
+     - 6cff832
+     - route with repair to 30% tighter limits, extracted
+     - -0.330 (-0.127 global route)
+     - -1.657
+     - -0.040 (slow -0.077)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 1,245,947, 64%
+     - +1.047, +4.815
+     - +2.595, +5.465
+   * - eco-3 (:doc:`route-3`)
+     - 6cff832
+     - two-pass incremental ECO
+     - -0.386
+     - -0.686
+     - +0.020 (slow +0.062)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 772,296 (sign-off)
+     - +1.043, +4.799
+     - +2.373, +5.412
+   * - signoff-3 (:doc:`signoff-3`)
+     - 6cff832
+     - whole sign-off run on eco-3, recorded
+     - -0.386
+     - -0.685
+     - -0.005 (shift, one scan input)
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177
+     - (flow report)
+     - (flow report)
+
 Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.
 - :doc:`bench-1`: the bench on the RTL as Yosys reads it, and the mutants.
 - :doc:`signoff-1`: the first whole sign-off run, which the session's end cut short.
 - :doc:`signoff-2`: the first complete sign-off run, with worst paths, DRC, LVS, IR drop and power.
-- ``congestion.png``: routed-track utilization of eco-2 (``make congestion``; blue under 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`signoff-3`: the recorded sign-off run on the final layout (figures in ``signoff.csv``).
+- ``route.png`` and ``congestion.png``: the routed layout of eco-3 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

@@ -26,38 +26,42 @@ Floorplan; the sign-off configuration holds the die area to it as a goal.
 Later RTL changes need a reason from a report, a review or a failing test.
 
 Figures below come from the runs named, on that RTL. The layout figures are
-those of sign-off run signoff-2, on the flow of commit 2ee66ca. Records are
-in [runs/](runs/index.rst).
+those of sign-off run signoff-3, on the flow of commit e82c8fe (route stage
+of route-3, two-pass ECO). Records are in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-2 (bench, goals) |
-| bench agreement with the model | 100% | 100% in all 11 runs | signoff-2 (bench) |
-| coverage, lines and branches | 90% | passes, no exclusion | signoff-2 (coverage), CI |
-| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-2 (mutants), CI |
-| cells | about 31,000 (estimate) | 27,324 mapped cells after synthesis | signoff-2 (size) |
-| outline | 56%, 1.2:1 | die 1546.56 x 1296.54 um, goal met | signoff-2 (goals) |
-| clk period, slow corner | 7.27 ns | setup -1.152 ns (54 endpoints) | signoff-2 |
-| clk period, typical and fast | 7.27 ns | setup +1.807 ns and +2.460 ns | signoff-2 |
-| hold, every corner and mode | 0 ns | -0.100 ns fast, -0.055 ns slow | signoff-2 |
-| stall and weight-broadcast endpoints | met | +0.635 / +2.436 ns slow, +4.722 / +5.477 ns fast | route-2 (ECO report) |
-| port registers near the mean clock arrival | 500 ps | 0.267 ns worst, 0 of 330 over | signoff-2 (clocks) |
-| clock-pin slew, typical corner | 150 ps | 1 pin at 165 ps | signoff-2 (clocks) |
-| slew, capacitance, fanout | Liberty's limits | 63 slew and 38 capacitance pins over, slow | signoff-2 (electrical) |
-| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-2 (`make scan-sim`) |
-| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-2 |
-| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-2 (routing, antenna) |
-| DRC, LVS | clean | 0 DRC violations (862 rules), 0 opens, 0 shorts | signoff-2 (drc, lvs) |
-| static IR drop | 3% per rail | VDD 0.115%, VSS 0.148% | signoff-2 (ir) |
-| power, bench workload, typical | | 19.07 mW | signoff-2 (power) |
-| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-2 (equiv, rtl, gatesim) |
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-3 (bench, goals) |
+| bench agreement with the model | 100% | 100% in all 11 runs | signoff-3 (bench) |
+| coverage, lines and branches | 90% | passes, no exclusion | signoff-3 (coverage), CI |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-3 (mutants), CI |
+| cells | about 31,000 (estimate) | 27,324 mapped cells after synthesis | signoff-3 (size) |
+| outline | 56%, 1.2:1 | die 1546.56 x 1296.54 um, goal met | signoff-3 (goals) |
+| clk period, slow corner | 7.27 ns | setup -0.386 ns (4 endpoints, TNS -0.685 ns) | signoff-3 |
+| clk period, typical and fast | 7.27 ns | met | signoff-3 |
+| hold, every corner and mode | 0 ns | met but one shift-mode input: -0.005 ns at the fast corner | signoff-3 |
+| stall and weight-broadcast endpoints | met | +1.043 / +2.373 ns slow, +4.799 / +5.412 ns fast | eco-3 (flow report) |
+| clocks: tree, port registers near the mean, clock-pin slew | 500 ps, 150 ps | passes | signoff-3 (clocks) |
+| slew, capacitance, fanout | Liberty's limits | 6 SRAM data pins over the SRAM's slew limit, one SRAM output at 65 of 64 fF | signoff-3 (electrical) |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-3 (`make scan-sim`) |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-3 |
+| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-3 (routing, antenna) |
+| DRC, LVS | clean | 0 DRC violations (862 rules), 0 opens, 0 shorts | signoff-3 (drc, lvs) |
+| static IR drop | 3% per rail | VDD 0.114%, VSS 0.149% | signoff-3 (ir) |
+| power, bench workload, typical | | 19.09 mW | signoff-3 (power) |
+| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-3 (equiv, rtl, gatesim) |
+
+The sign-off figures of signoff-3 are recorded in `runs/signoff.csv` (`make
+signoff SIGNOFF_FLAGS=--record`).
 
 ## Status
 
 The design is not signed off. The whole `signoff run` on the routed GDS
-(signoff-2) completed: every check but slack, clocks and electrical passes,
-DRC and LVS among them. The misses stand in [signoff/pending](signoff/pending)
-with their figures.
+(signoff-3) completed: every check but slack and electrical passes, DRC,
+LVS and clocks among them. Its verdict was SIGNOFF FAIL only because the
+shift-mode hold miss was not yet listed; with it listed, `signoff run
+--only slack,electrical` reports both checks OPEN. The misses stand
+in [signoff/pending](signoff/pending) with their figures.
 
 Closed:
 
@@ -68,26 +72,26 @@ Closed:
   and mutants passing in CI.
 - Constraints for the `func` and `shift` modes; flow from synthesis through
   scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
-  repair, a scripted incremental ECO, fill and GDS, with hand-off views
-  (LEF, Liberty at slow, typical and fast from one session each, netlist,
-  SPEF, SDC, pin order) built by `make views`.
-- DRC, LVS, antenna, IR drop, power, equivalence, gate-level simulation,
-  crossings and goals pass in sign-off.
+  repair, a scripted two-pass incremental ECO, fill and GDS, with hand-off
+  views (LEF, Liberty at slow, typical and fast from one session each,
+  netlist, SPEF, SDC, pin order) built by `make views`.
+- DRC, LVS, antenna, clocks, IR drop, power, equivalence, gate-level
+  simulation, crossings and goals pass in sign-off.
 
 Open:
 
-- Setup at the slow corner: -1.152 ns on the BIST read-data path into
-  `bist_dout`, whose nets from the SRAM owners' registers route round the
-  west end of weight SRAM 1, several times their estimated length.
-- Hold: -0.100 ns at the fast corner on the BIST per-SRAM data registers'
-  scan paths and the reorder SRAM's BIST data pins.
-- Electrical: 63 slew and 38 capacitance violations at the slow corner on
-  the same long nets; one register clock pin at 165 ps at the typical corner.
-- The `clk` tree has 1.1 to 1.5 ns of skew at the slow corner; the port
-  registers are within sign-off's 500 ps of the mean.
+- Setup at the slow corner: -0.386 ns on three requantizer `net_word` bits
+  (the barrel shift and saturation) and one `bist_dout` bit; the typical and
+  fast corners are met.
+- Hold in the shift mode at the fast corner: one scan input, `scan_in[0]`
+  into `g_link[0].u_intake.port_word[18]`, by 0.005 ns.
+- Electrical: six hit-bank SRAM data pins over the SRAM's own slew limit
+  (0.91 ns against 0.60 ns at the slow corner), and one weight-SRAM data
+  output at 64.98 fF against 64 fF.
+- The `clk` tree has 1.3 ns of skew at the slow corner, mostly SRAM clock
+  pins ahead of the registers; sign-off's clocks check passes.
 - The specification's locked planned size is 62,000 cells, twice the
   requirements' estimate of about 31,000.
-- The sign-off figures are not yet recorded in `runs/signoff.csv`.
 
 ## Use
 
