@@ -89,3 +89,7 @@ load_ff = 20
 figure = "window_lane_cycles"
 value = "bench_window_cycles * bench_lanes"
 max = 3200
+
+[[goal]]
+figure = "die_area_um2"
+max = 2005177

@@ -87,9 +87,3 @@ reason = "the ring reset reaches the core side of the handshake through the two-
 scheme = "reset"
 from = ["ring_rst_n"]
 reason = "the ring domain is cleared asynchronously and released through u_ring_reset"
-
-# OUTLINE
-# The outline frozen with the RTL (the specification, section Floorplan): a die of 1546.56 x 1296.54 um.
-[[goal]]
-figure = "die_area_um2"
-max = 2005177
