@@ -25,6 +25,9 @@ proc expect {condition message} {
 set target_utilization 0.56
 set target_aspect 1.2
 set target_halo 40.0
+# The outline frozen with the RTL (the specification, section Floorplan).
+set target_die {1546.56 1296.54}
+set target_core {10.08 11.34 1536.48 1285.20}
 set handle [open signoff/susak_cls.limits.toml]
 set limits [read $handle]
 close $handle
@@ -62,6 +65,17 @@ read_db $place_db
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set die [$block getDieArea]
+
+# FROZEN OUTLINE
+proc microns {box} {
+  set dbu [$::block getDbUnitsPerMicron]
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [expr {$value / double($dbu)}]}]
+}
+set die_box [microns $die]
+set core_box [microns $core]
+puts "outline: die $die_box, core $core_box"
+expect {$die_box eq [list 0.00 0.00 {*}$target_die]} "die $die_box, not the frozen 0 0 $target_die"
+expect {$core_box eq $target_core} "core $core_box, not the frozen $target_core"
 
 proc macro {pattern} {
   set found {}

@@ -42,9 +42,12 @@ set tie_high {sg13g2_tiehi L_HI}
 set tie_low {sg13g2_tielo L_LO}
 
 # FLOORPLAN
+# The outline was frozen with the RTL. Its derivation from a starting utilization of 56% at 1.2:1 is in the
+# specification, section Floorplan. Margins of whole sites and rows keep the core on the placement grid.
 set core_utilization 0.56
 set core_aspect 1.2
-# Margins of whole sites and rows keep the core on the placement grid.
+set die_width 1546.56
+set die_height 1296.54
 set core_margin_x 10.08
 set core_margin_y 11.34
 set site CoreSite
@@ -117,6 +120,11 @@ set route_end_iteration 40
 # 30% tighter and buffers nets longer than 600 um.
 set repair_margin 30
 set repair_wire_length 600
+set sram_input_slew 0.40                   ;# slow corner, two thirds of the SRAM's own limit
+set sram_output_reach 150.0
+set sram_pin_buffer sg13g2_buf_8
+set sram_read_buffer sg13g2_buf_4
+set sram_pin_buffers 0
 
 # EXTRACTION
 # The rules are nominal. Sign-off's slow and fast corners lie about 11% above and below them (the sign-off

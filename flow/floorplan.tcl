@@ -63,16 +63,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site_width [expr {[[[$block getDataBase] findMaster sg13g2_inv_1] getWidth] / double($dbu)}]
-set row_height [expr {[[[$block getDataBase] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width [expr {$site_width * round(sqrt($core_area * $core_aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
-set die_width [expr {$core_width + 2 * $core_margin_x}]
-set die_height [expr {$core_height + 2 * $core_margin_y}]
+set core_width [expr {$die_width - 2 * $core_margin_x}]
+set core_height [expr {$die_height - 2 * $core_margin_y}]
 
-puts [format "outline: %d cells of %.0f um2 after scan, macros %.0f um2, at %.0f%% utilization and %.2f:1" \
-  $cell_count $cell_area $macro_area [expr {100 * $core_utilization}] $core_aspect]
+puts [format "outline: %d cells of %.0f um2 after scan, macros %.0f um2" $cell_count $cell_area $macro_area]
 puts [format "outline: core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um, utilization %.1f%%" \
   $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -117,6 +111,9 @@ foreach role {0 1 2 3} {
 set weight(0) [find_macro [format $weight_pattern 0]]
 set weight(1) [find_macro [format $weight_pattern 1]]
 set reorder [find_macro $reorder_pattern]
+
+set site_width [expr {[[[$block getDataBase] findMaster sg13g2_inv_1] getWidth] / double($dbu)}]
+set row_height [expr {[[[$block getDataBase] findMaster sg13g2_inv_1] getHeight] / double($dbu)}]
 
 # Snap a coordinate in microns onto the row grid of the core.
 proc on_grid {value origin step} {
