@@ -205,7 +205,7 @@ While ``bist_en`` is high the functional logic is in reset, and
 ``bist_sel`` chooses one SRAM (0 to 3 hit banks, 4 and 5 weights, 6 reorder,
 7 none). A request (``bist_wen`` or ``bist_ren`` with ``bist_addr`` and
 ``bist_din``) sampled at edge ``n`` reaches the SRAM at edge ``n + 2``. Read
-data appears on ``bist_dout`` after edge ``n + 4`` and holds until the next
+data appears on ``bist_dout`` after edge ``n + 5`` and holds until the next
 read's data. A hit bank uses ``bist_din[31:0]`` and returns its word in
 ``bist_dout[31:0]`` with the upper half zero. ``bist_dout`` clears one edge after
 ``bist_en`` is first sampled low and stays zero until the first read of the
@@ -216,7 +216,7 @@ nothing. A request sampled together with the first high ``bist_en`` is
 taken.
 
 The core enters reset at the edge after ``bist_en`` is first sampled high, and
-leaves it at the edge after ``bist_en`` is first sampled low. A host waits four
+leaves it at the edge after ``bist_en`` is first sampled low. A host waits five
 cycles after its last request before it lowers ``bist_en``.
 
 Where requests meet

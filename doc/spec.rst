@@ -292,7 +292,7 @@ The operand multiplexers read the window and layer buffers in the address
 cycle, with registers beside the buffers (cycle 1), at the broadcast (2) and
 in the lane (3). The requantizer captures a group's accumulators at cycle 6
 and quantizes at 7, and the layer buffers are written at 8, which sets the
-seven-cycle dense1 drain wait. A network result leaves seven cycles after
+seven-cycle dense1 drain wait. A network result leaves eight cycles after
 dense2's last step, and is taken by the reorder buffer at an edge with
 ``net_valid``, ``net_taken`` and no stall. A window's set counts as in flight
 from its swap until the requantizer has taken the shift for its last group.
@@ -334,6 +334,13 @@ buffers (``a1``, ``a2``, ``h``) or the last layer's into the result packer.
 The shifts are stored per weight set, so a window uses the weights and shifts
 of one set, and a dense2 drain that finishes after the next window started
 still uses its own set.
+
+The last layer's shifted and rounded values are registered ahead of the clamp,
+and the result word a cycle later, so a network result takes one cycle more
+than a hidden one. The result word registers sit with the reorder buffer, and
+with shift, round, saturation and the wire across the MAC channel in one cycle
+this path missed setup by 0.386 ns at the slow corner in sign-off run 3. About
+half of that path was wire buffering.
 
 Reorder buffer and fragment port
 --------------------------------
@@ -394,8 +401,12 @@ SRAM BIST port
 The BIST inputs are registered at the south edge, then again beside each
 SRAM, and drive the selected SRAM's own BIST pins (``bist_sel``: 0 to 3 hit
 banks, 4 and 5 weights, 6 reorder, 7 none). Each SRAM's BIST clock is ``clk``.
-Read data returns through the register beside the SRAM and a register at the
-south edge. While ``bist_en`` is high the functional logic is held in reset as
+Read data returns through the register beside the SRAM, a read-word register
+after the SRAM select, and a register at the south edge. The middle stage was
+added after sign-off run 3, where the upper half of ``bist_dout`` missed setup
+at the slow corner by up to 0.065 ns: weight SRAM 0 lies between the other wide
+SRAMs and the south-edge pins, so the selected word crossed about 0.8 mm after
+the select within the same cycle as the BIST clear. While ``bist_en`` is high the functional logic is held in reset as
 by ``rst_n``, so it restarts empty when BIST ends. A BIST write into a weight
 SRAM sets that SRAM's tested bit, which stays set until the next weight write
 into that SRAM, and the host must reload the weights.

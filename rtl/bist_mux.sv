@@ -42,6 +42,9 @@ module bist_mux (
   logic        read_owner;
   logic [2:0]  read_sel_owner;
   logic [63:0] read_word;
+  logic        read_clk;
+  logic        read_ready;
+  logic [63:0] read_word_q;
   logic        dout_clk;
 
   // PORT REGISTERS
@@ -160,9 +163,26 @@ module bist_mux (
     end
   end
 
+  // The read word is registered beside the SRAM output registers and again at the pins,
+  // because weight SRAM 0 lies between the other wide SRAMs and the south edge.
+  clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_owner | rst_pin),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_word_q <= read_word;
+  end
+
+  always_ff @(posedge clk) begin
+    read_ready <= read_owner;
+  end
+
   clock_gate u_dout_gate (
     .clk        (clk),
-    .enable     (read_owner | (active_prev & ~bist_active) | rst_pin),
+    .enable     (read_ready | (active_prev & ~bist_active) | rst_pin),
     .test_enable(scan_en),
     .gclk       (dout_clk)
   );
@@ -171,7 +191,7 @@ module bist_mux (
     if (rst_pin | ~bist_active) begin
       bist_dout <= '0;
     end else begin
-      bist_dout <= read_word;
+      bist_dout <= read_word_q;
     end
   end
 

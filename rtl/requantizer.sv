@@ -38,6 +38,7 @@ module requantizer
   logic                          meta_clk;
   logic                          hidden_clk;
   logic                          result_clk;
+  logic                          word_clk;
   logic [LANES-1:0][23:0]        sum;
   logic [OUTPUTS-1:0][23:0]      slice_sum;
   logic [3:0]                    shift;
@@ -52,6 +53,10 @@ module requantizer
   logic [23:0]                   above_hidden;
   logic [23:0]                   above_last;
   logic [LANES-1:0][3:0]         hidden;
+  logic [OUTPUTS-1:0][7:0]       rounded;
+  logic [OUTPUTS-1:0]            overflow;
+  logic [OUTPUTS-1:0]            below;
+  logic                          result_pending;
   logic [OUTPUTS-1:0][7:0]       outputs;
 
   // GROUP CAPTURE
@@ -141,7 +146,14 @@ module requantizer
     assign kept = value[5'(shift) +: 8] + {7'd0, round};
     assign negative = value[23];
     assign beyond = (((value ^ {24{negative}}) & above_last) != '0) | ((kept == 8'h80) & ~negative);
-    assign outputs[o] = beyond ? (negative ? 8'h80 : 8'h7f) : kept;
+
+    always_ff @(posedge result_clk) begin
+      rounded[o] <= kept;
+      overflow[o] <= beyond;
+      below[o] <= negative;
+    end
+
+    assign outputs[o] = overflow[o] ? (below[o] ? 8'h80 : 8'h7f) : rounded[o];
   end
 
   assign hidden_ready = sum_valid & (sum_layer != DENSE2);
@@ -184,6 +196,8 @@ module requantizer
     seq <= meta_seq;
   end
 
+  // The last layer's shift and round are registered ahead of the clamp, because the word
+  // registers sit with the reorder buffer, a long way from the slice sums.
   clock_gate u_result_gate (
     .clk        (clk),
     .enable     ((result_ready & ~stall) | rst),
@@ -191,7 +205,22 @@ module requantizer
     .gclk       (result_clk)
   );
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_pending <= 1'b0;
+    end else if (!stall) begin
+      result_pending <= result_ready;
+    end
+  end
+
+  clock_gate u_word_gate (
+    .clk        (clk),
+    .enable     ((result_pending & ~stall) | rst),
+    .test_enable(scan_en),
+    .gclk       (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     net_word <= {tag, outputs};
     net_seq <= seq;
   end
@@ -200,7 +229,7 @@ module requantizer
     if (rst) begin
       net_valid <= 1'b0;
     end else if (!stall) begin
-      net_valid <= result_ready | (net_valid & ~net_taken);
+      net_valid <= result_pending | (net_valid & ~net_taken);
     end
   end
 

@@ -22,7 +22,10 @@ module window_buffer (
   output logic [7:0]   window_seq
 );
 
+  localparam int STORED_ROWS = 7;    // conv1 reads rows 0 to 6
+
   logic [7:0][31:0] fill;
+  logic [STORED_ROWS-1:0][31:0] stored;
   logic [23:0]      fill_tag;
   logic [7:0]       fill_seq;
   logic             clear;
@@ -34,7 +37,9 @@ module window_buffer (
   assign clear = swap | rst;
 
   // FILL HALF
-  for (genvar row = 0; row < 8; row++) begin : g_fill_row
+  // Row 7 lies inside the window, so its hits are not clipped, but no layer reads it and it
+  // has no storage.
+  for (genvar row = 0; row < STORED_ROWS; row++) begin : g_fill_row
     logic        row_clk;
     logic        row_write;
     logic [31:0] row_pixels;
@@ -60,6 +65,8 @@ module window_buffer (
 
     assign fill[row] = row_pixels;
   end
+
+  assign fill[7] = '0;
 
   // FILL TAG
   clock_gate u_fill_meta_gate (
@@ -93,9 +100,11 @@ module window_buffer (
   );
 
   always_ff @(posedge read_clk) begin
-    pixels <= fill;
+    stored <= fill[STORED_ROWS-1:0];
     window_tag <= fill_tag;
     window_seq <= fill_seq;
   end
+
+  assign pixels = {32'd0, stored};
 
 endmodule
