@@ -32,7 +32,7 @@ FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl
+REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
 .PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views congestion signoff clean-flow
 
@@ -69,23 +69,36 @@ $(SCAN_DB): $(PLACE_DB) flow/scan.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/scan.log flow/scan.tcl
 
-$(CTS_DB): $(SCAN_DB) flow/cts.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+# The tree and the functional repair, then the shift mode's hold repair in a session of its own.
+CTS_FUNC_DB := $(BUILD_DIR)/cts/func.odb
+$(CTS_FUNC_DB): $(SCAN_DB) flow/cts.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/cts.log flow/cts.tcl
 
+$(CTS_DB): $(CTS_FUNC_DB) flow/shift_hold.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	$(OPENROAD_RUN) -log $(@D)/shift.log flow/shift_hold.tcl
+
+# Each stage from the tree on is timed in both modes.
 $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
+	REPORT_STAGE=route REPORT_DB=route.odb REPORT_MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/mode_report.tcl
 
-# Timing repair on extracted parasitics, with an incremental route, in two passes.
+# Timing repair on extracted parasitics, with an incremental route: two functional passes, then the shift mode's.
 ECO_PASS1_DB := $(BUILD_DIR)/eco/pass1/eco.odb
 $(ECO_PASS1_DB): $(ROUTE_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	ECO_PASS=1 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
-$(ECO_DB): $(ECO_PASS1_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+ECO_PASS2_DB := $(BUILD_DIR)/eco/pass2/eco.odb
+$(ECO_PASS2_DB): $(ECO_PASS1_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	ECO_PASS=2 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+$(ECO_DB): $(ECO_PASS2_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	ECO_PASS=3 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=func $(OPENROAD_RUN) -log $(@D)/func.log flow/mode_report.tcl
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)
 	mkdir -p $(@D)

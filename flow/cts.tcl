@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/sram_pins.tcl
 set_thread_count $threads
 
 set out $::env(BUILD_DIR)/cts
@@ -240,6 +241,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+repair_sram_pins cts
 detailed_placement
 check_placement -verbose
 global_connect
@@ -251,4 +253,4 @@ set report_dir $out
 source flow/timing_report.tcl
 report_design_area
 
-write_db $out/cts.odb
+write_db $out/func.odb

@@ -1,17 +1,25 @@
 source flow/config.tcl
+source flow/sram_pins.tcl
 set_thread_count $threads
 
-# Two passes, each in a session of its own: the first repairs on the route stage's extraction, the second on the
-# first's, which sees the wiring of the nets that the first pass added or routed again.
+# Three passes, each in a session of its own: the first repairs on the route stage's extraction, the second on the
+# first's, which sees the wiring of the nets that the first pass added or routed again. The third repairs hold in
+# the shift mode, whose constraints can't share a session with the functional ones.
 set pass $::env(ECO_PASS)
+set mode func
 if {$pass == 1} {
   set source $::env(BUILD_DIR)/route
   set source_db $source/route.odb
   set out $::env(BUILD_DIR)/eco/pass1
-} else {
+} elseif {$pass == 2} {
   set source $::env(BUILD_DIR)/eco/pass1
   set source_db $source/eco.odb
+  set out $::env(BUILD_DIR)/eco/pass2
+} else {
+  set source $::env(BUILD_DIR)/eco/pass2
+  set source_db $source/eco.odb
   set out $::env(BUILD_DIR)/eco
+  set mode shift
 }
 file mkdir $out
 
@@ -27,9 +35,12 @@ foreach corner $corners {
   }
 }
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-# The scan enable stays free, as in the tree stage, so the shift paths keep their hold repair.
-unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$mode.sdc
+# The scan enable stays free in the functional passes, as in the tree stage, so the shift paths keep their
+# hold repair.
+if {$mode eq "func"} {
+  unset_case_analysis [get_ports scan_en]
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
 set_dont_use $dont_use
@@ -166,8 +177,11 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
-repair_timing -setup -skip_last_gasp
+if {$mode eq "func"} {
+  repair_timing -setup -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
+repair_sram_pins eco$pass
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -246,7 +260,10 @@ puts "eco $pass: [llength $touched] cells touched, [dict size $dirty] nets route
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 filler_placement $fill_cells
 global_connect
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+file delete $out/drc.rpt
+if {[dict size $dirty]} {
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
 for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 4} {incr round} {
   remove_fillers
   repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
@@ -277,6 +294,6 @@ foreach corner $corners {
 }
 # Nets whose pins the extracted wiring does not reach.
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
-set report_dir $out
+set report_dir [expr {$mode eq "func" ? $out : "$out/shift"}]
 source flow/timing_report.tcl
 source flow/clock_report.tcl

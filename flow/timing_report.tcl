@@ -27,3 +27,30 @@ report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 10 -
   > $report_dir/paths.rpt
 report_checks -path_delay min -corner fast -sort_by_slack -group_path_count 10 -digits 3 > $report_dir/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+
+# SRAM PINS
+# The SRAMs' own slew limit is 0.595 ns at the slow corner, far below the cells'. The worst data input is
+# reported at every stage, so that a miss shows before routing.
+set sram_slew 0.0
+set sram_slew_pin none
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach term [$inst getITerms] {
+    if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getMTerm] getName] in $sram_clock_pins} {
+      continue
+    }
+    set name "[$inst getName]/[[$term getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $sram_slew} {
+      set sram_slew $slew
+      set sram_slew_pin $name
+    }
+  }
+}
+set line [format "sram pins: worst input slew %.3f ns at %s" $sram_slew $sram_slew_pin]
+puts "timing: $line"
+set report [open $report_dir/timing.rpt a]
+puts $report $line
+close $report
