@@ -142,3 +142,78 @@ Minor
        and must hold the bank mux, rasterizer and buffers.
      - The floorplan gives it its width from the synthesized area.
      - The first placement's density and congestion maps.
+
+Result and BIST read stages
+---------------------------
+
+A later change registers the last layer's shift and round ahead of the clamp
+and loads the result word a cycle later, adds a read-word register to the
+BIST read path, and drops the storage of window row 7. A network result now
+leaves eight cycles after dense2's last step, and BIST read data after edge
+``n + 5``. We worked each case below through the RTL cycle by cycle, counting
+cycles from dense2's last step in the address register (cycle 0). None of them
+fails, so no row has a severity and none asks for a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R16
+     - None found. A stall in cycle 6 (slice sums held), 7 (rounded values
+       and ``result_pending`` held) or 8 (``net_valid`` held against the
+       reorder buffer's stall copy), and in two of them in a row.
+     - None needed. Every new register either loads through a gate with
+       ``~stall`` or holds under ``!stall``, and its inputs are frozen too,
+       so the word loads once at the first free edge and is written once.
+     - Review only. No port sequence we found stalls the network in cycles 6
+       to 8: the release is in order, so the port is empty once the result is
+       the oldest outstanding, and older words drain early in the window. A
+       copy whose ``result_pending`` ignores the stall passes all eleven runs.
+   * - R17
+     - None found. A bypass result of a later sequence number written before
+       the network word, and the release pointer reaching the network slot
+       first.
+     - None needed. The bypass writes its own slot, the release waits on the
+       slot's valid bit, and the network write at the release pointer sets
+       it. The slot stays outstanding until released, so its number is not
+       taken again. No rule or bench check counts the seven cycles.
+     - ``links_full``, ``valid_wait``, ``reset_core`` and ``bist`` on
+       ``mixed``, which uses every reorder slot. ``workload`` still measures
+       189 cycles a window.
+   * - R18
+     - None found. Windows back to back, with the next swap at the free step
+       that loads the tag, and a stall in that cycle.
+     - None needed. The tag register samples the old window's tag at the
+       edge at which the swap loads the new one, both gates hold together
+       under a stall, and the next load is 189 cycles later.
+     - ``workload`` and ``ready_random``: the tag of every network word
+       against the model.
+   * - R19
+     - None found. A core reset or BIST entry while ``result_pending`` or
+       ``read_word_q`` holds data, and an access in the first cycle after
+       each reset.
+     - None needed. The reset clears ``result_pending`` and ``net_valid``,
+       so the result is lost with the other clusters in flight.
+       ``bist_dout`` takes ``read_word_q`` only one cycle after a read of
+       the current session has loaded it.
+     - ``reset_core`` and ``bist`` (hit in the first cycle after reset, no
+       stale word), and the four-state reset simulation of the RTL.
+   * - R20
+     - None found. A BIST read at edge ``n`` with ``bist_en`` first sampled
+       low at edge ``n + 5``. With the earlier four-cycle wait the word would
+       be cleared instead.
+     - None needed. The data reaches ``bist_dout`` at edge ``n + 5`` while
+       ``bist_active`` is still high, and clears at the next edge.
+     - ``bist``: a read of the reorder SRAM five cycles before ``bist_en``
+       falls, and ``bist_dout`` zero from the second edge with it low.
+   * - R21
+     - None found. A hit in window row 7, which is inside the window and not
+       clipped.
+     - None needed. Conv1 reads rows 0 to 6 (pixel 54 is the highest
+       operand source), so row 7 needs no storage.
+     - ``clusters`` (a full window and the 8x10 cluster) and ``corners``
+       (windows full of charge 15) against the model.

@@ -475,11 +475,11 @@ module susak_cls_tb;
       if (reset_edges >= 4 && (hit_ready != '0 || frag_valid)) begin
         fail($sformatf("hit_ready %b, frag_valid %b in reset", hit_ready, frag_valid));
       end
-      if (bist_low_edges >= 4 && bist_dout != '0) begin
+      if (bist_low_edges >= 3 && bist_dout != '0) begin
         fail($sformatf("bist_dout is %h with bist_en low", bist_dout));
       end
-      for (int k = bist_reads - 1; k >= 0; k--) begin
-        if (cycle >= bist_read_edge[k] + 4) begin
+      for (int k = bist_reads - 1; k >= 0 && bist_low_edges < 3; k--) begin
+        if (cycle >= bist_read_edge[k] + 5) begin
           if (bist_dout != bist_read_value[k]) begin
             fail($sformatf("BIST of SRAM %0d: bist_dout %h, expected %h from the read at edge %0d", bist_sel,
                            bist_dout, bist_read_value[k], bist_read_edge[k]));
@@ -1214,7 +1214,7 @@ module susak_cls_tb;
     host(HOST_CHECK, 0, 16, FRAME_NONE);
   endtask
 
-  // A request sampled at edge n returns on bist_dout after edge n + 4, which the monitor checks
+  // A request sampled at edge n returns on bist_dout after edge n + 5, which the monitor checks
   task automatic bist_sram(input int sram);
     logic [7:0]  address [4];
     logic [63:0] pattern [4];
@@ -1282,9 +1282,25 @@ module susak_cls_tb;
     if (!busy) begin
       fail("a read sent during BIST completed in BIST");
     end
+
+    // A read five cycles before bist_en falls still reaches bist_dout, which then clears at the next edge
+    bist_sel = 3'd6;
+    bist_wen = 1'b1;
+    bist_addr = 8'h3C;
+    bist_din = 64'hC3A5_0F96_5A3C_E187;
+    core_cycles(1);
+    bist_wen = 1'b0;
+    bist_ren = 1'b1;
+    bist_read_edge[0] = cycle + 1;
+    bist_read_value[0] = 64'hC3A5_0F96_5A3C_E187;
+    bist_reads = 1;
+    core_cycles(1);
+    bist_ren = 1'b0;
     core_cycles(4);
     bist_sel = 3'd7;
     bist_en = 1'b0;
+    core_cycles(2);
+    bist_reads = 0;
     register_seen[6] = 1'b0;
     host(HOST_FLUSH, 0, 0, FRAME_NONE);
     if (!register_seen[6] || register_value[6] != 32'h3) begin
