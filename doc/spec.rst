@@ -462,6 +462,24 @@ Every flip-flop is a scan flop, stitched after placement into eight chains on
 are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test
 enable on ``scan_en``.
 
+Clock tree
+~~~~~~~~~~
+
+Most registers sit behind a clock gate, whose subtree adds about 1 ns of
+insertion at the slow corner. The SRAM clock pins hang on leaves of the
+ungated register tree, so they are clocked early. We keep that as intended
+skew for the read paths. In sign-off run 3 (flow report on its database) the
+registers spread over 0.68 ns at the slow corner (2.31 to 2.99 ns, mean
+2.66 ns), and the SRAM clock pins came 0.32 ns (weight SRAM 1) to 1.01 ns
+(hit bank 1) ahead of the register mean. The read paths from the SRAMs to
+their output registers then had 1.14 to 2.00 ns of setup slack, and the paths
+into the SRAMs 2.10 to 3.92 ns. Balancing the SRAM pins to the register mean
+would move up to 1 ns from the tighter side to the looser one, and would cost
+hold buffers on the SRAM inputs. The bound we hold the tree to is that no SRAM
+clock pin is later than the register mean, and that its read path keeps at
+least 0.5 ns of slack. ``flow/clock_report.tcl`` reports the registers, the
+port registers and each SRAM clock pin apart at every stage from the tree on.
+
 Memories
 --------
 
@@ -503,10 +521,9 @@ Floorplan
 
 The data flow runs west to east. Macros take 477,496 um2. The outline is a
 rectangle of 1.2:1 (width to height) at a starting utilization of 56% (cells
-and macros over the core). ``flow/floorplan.tcl`` derives it from the
-synthesized netlist after scan replacement, which with the frozen RTL is
-33,494 cells of 610,596 um2 (floorplan log; the RTL is frozen at commit
-6cff832):
+and macros over the core). It was derived at the RTL freeze (commit 6cff832)
+from the synthesized netlist after scan replacement, 33,494 cells of
+610,596 um2 (floorplan log), and has been fixed since:
 
 - core area: (610,596 + 477,496) / 0.56 = 1,943,021 um2;
 - core width: sqrt(1,943,021 x 1.2) = 1526.97 um, rounded to a multiple of
@@ -517,8 +534,10 @@ synthesized netlist after scan replacement, which with the frozen RTL is
   11.34 um (3 rows) north and south, 1546.56 x 1296.54 um, 2,005,177 um2.
 
 The frozen outline is a die of 1546.56 x 1296.54 um with a core of
-1526.40 x 1273.86 um at (10.08, 11.34) um; the sign-off configuration holds
-the die area to it as a goal. The outline changes only with a new RTL freeze.
+1526.40 x 1273.86 um at (10.08, 11.34) um. The flow settings give it as fixed
+numbers, the floorplan check fails on any other outline, and the locked limits
+hold the die area to it as a goal. The RTL changes made for timing closure
+after the freeze keep the outline, at 56.4% utilization at the floorplan.
 
 - West: the hit banks in two facing pairs (bank 0 mirrored under bank 1, bank
   2 mirrored under bank 3), each pair's pin channel opening onto the west edge
@@ -579,9 +598,9 @@ window cycles x lanes                at most 3,200
 planned size                         62,000 cells
 ===================================  =========================================
 
-Note that the planned size in the locked limits is twice the estimate of
-about 31,000 cells in the requirements. We size against 31,000 and list the
-difference as an open item.
+The planned size is a ceiling at twice the estimate of about 31,000 cells,
+because synthesis settings alone move the cell count by half. We size against
+the estimate, and the README quotes sign-off's own cell count beside it.
 
 Unit interfaces
 ---------------
