@@ -239,9 +239,9 @@ if {[llength $chain_buffers]} {
 }
 estimate_parasitics -placement
 repair_design
+repair_sram_pins cts
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
-repair_sram_pins cts
 detailed_placement
 check_placement -verbose
 global_connect

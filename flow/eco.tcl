@@ -177,11 +177,11 @@ foreach net [$block getNets] {
 }
 
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
+repair_sram_pins eco$pass
 if {$mode eq "func"} {
   repair_timing -setup -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin
-repair_sram_pins eco$pass
 
 set changed 0
 foreach inst [$block getInsts] {

@@ -3,7 +3,8 @@
 # output) lie far below the cells', and repair_design buffers a long net into an SRAM with the smallest buffer.
 # A data input whose slew at the slow corner is over sram_input_slew gets a strong driver: a buffer that drives
 # only this pin is upsized, any other driver gets a buffer beside it. A read data output whose loads lie more
-# than sram_output_reach away drives a buffer placed at the pin.
+# than sram_output_reach away drives a buffer placed at the pin. This runs ahead of timing repair, because a
+# stronger driver takes hold slack from the SRAM's input.
 proc sram_pin {inst term} {
   return [get_pins "[$inst getName]/[[$term getMTerm] getName]"]
 }
