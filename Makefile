@@ -9,7 +9,9 @@ OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The views SDC serves only the timing models, so the flow's stages don't depend on it.
+VIEWS_SDC := constraints/views.sdc
+CONSTRAINTS := $(filter-out $(VIEWS_SDC),$(wildcard constraints/*.sdc))
 FLOW_CONFIG := flow/config.tcl
 
 export BUILD_DIR NUM_THREADS RTL_FILES
@@ -32,9 +34,12 @@ FINAL_GDS := $(BUILD_DIR)/final/$(DESIGN).gds
 VIEWS_DIR := $(BUILD_DIR)/views
 VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_MODES := func shift
+VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
-.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views congestion signoff clean-flow
+.PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views views-check congestion \
+  signoff clean-flow
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -47,7 +52,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_GDS)
-views: $(VIEW_LIBS)
+views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
 
 $(SYNTH_NETLIST): $(RTL_FILES) design.json flow/synth.tcl flow/abc.script $(FLOW_CONFIG)
 	mkdir -p $(@D)
@@ -116,15 +121,38 @@ $(CONGESTION_MAP): $(FINAL_DB) flow/congestion_map.py
 	  $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,--macro-size \
 	  $(macro)=$(shell awk '/SIZE/ {print $$2 "," $$4; exit}' $(SRAM_LEF_DIR)/$(macro).lef)) | tee $(@D)/congestion.txt
 
-# The typical session also writes the LEF, netlist, SPEF, SDC and pin order.
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
+# The typical session also writes the LEF, netlist and pin order.
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS) $(VIEWS_SDC)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(@D)/$*.log flow/views.tcl
 
-# The project's own scan shift and reset simulations run ahead of the sign-off command. SIGNOFF_FLAGS=--record
-# writes the run's figures to runs/signoff.csv, which later runs are held to.
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD_RUN) -log $(@D)/$*_sdc.log flow/views.tcl
+
+# Port budgets of a test top on the Liberty (sta) and on the LEF and Liberty (openroad), against the block's own
+# on the final database and SPEF. CHECKED_VIEWS_DIR can point at another set of views.
+STA ?= sta
+CHECKED_VIEWS_DIR ?= $(VIEWS_DIR)
+VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
+VIEWS_CHECK_CORNERS := slow fast
+VIEWS_CHECK_ENV = BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(CHECKED_VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) VIEW_CORNER=$$corner
+views-check: views
+	rm -rf $(VIEWS_CHECK_DIR)
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(VIEWS_CHECK_CORNERS); do \
+	  $(VIEWS_CHECK_ENV) $(OPENROAD_RUN) -log $(VIEWS_CHECK_DIR)/block_$$corner.log tests/views/block.tcl && \
+	  $(VIEWS_CHECK_ENV) $(STA) -no_init -exit tests/views/top_sta.tcl > $(VIEWS_CHECK_DIR)/sta_$$corner.log 2>&1 && \
+	  $(VIEWS_CHECK_ENV) $(OPENROAD_RUN) -log $(VIEWS_CHECK_DIR)/openroad_$$corner.log tests/views/top_openroad.tcl \
+	  || exit 1; \
+	done
+	tclsh tests/views/compare.tcl $(VIEWS_CHECK_DIR) $(CHECKED_VIEWS_DIR) > $(VIEWS_CHECK_DIR)/compare.rpt; status=$$?; \
+	  cat $(VIEWS_CHECK_DIR)/compare.rpt; exit $$status
+
+# The project's own scan shift and reset simulations and the views check run ahead of the sign-off command.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 signoff: $(FINAL_GDS) views congestion
-	$(MAKE) scan-sim xcheck
+	$(MAKE) scan-sim xcheck views-check
 	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
 
 early: $(PLACE_DB)
@@ -136,7 +164,7 @@ check-floorplan: $(PLACE_DB) $(FLOORPLAN_DB)
 clean-flow:
 	rm -rf $(BUILD_DIR)/synth $(BUILD_DIR)/floorplan $(BUILD_DIR)/pdn $(BUILD_DIR)/place $(BUILD_DIR)/early \
 	  $(BUILD_DIR)/scan $(BUILD_DIR)/cts $(BUILD_DIR)/route $(BUILD_DIR)/eco $(BUILD_DIR)/final \
-	  $(VIEWS_DIR)
+	  $(VIEWS_DIR) $(VIEWS_CHECK_DIR)
 
 include ci.mk
 include scan.mk

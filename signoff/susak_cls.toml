@@ -87,3 +87,22 @@ reason = "the ring reset reaches the core side of the handshake through the two-
 scheme = "reset"
 from = ["ring_rst_n"]
 reason = "the ring domain is cleared asynchronously and released through u_ring_reset"
+
+# HAND-OFF VIEWS
+# The committed abstract, timing models, clock insertion delays and pin order must equal those that make views
+# builds from this layout.
+[[rebuilt]]
+committed = "views/susak_cls.lef"
+built = "build/susak_cls/views/susak_cls.lef"
+
+[[rebuilt]]
+committed = "views/susak_cls_*.lib"
+built = "build/susak_cls/views/susak_cls_*.lib"
+
+[[rebuilt]]
+committed = "views/susak_cls_*.insertion"
+built = "build/susak_cls/views/susak_cls_*.insertion"
+
+[[rebuilt]]
+committed = "views/susak_cls.pins"
+built = "build/susak_cls/views/susak_cls.pins"

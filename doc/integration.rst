@@ -1,0 +1,345 @@
+Susak-CLS integration notes
+===========================
+
+``susak_cls`` is one flat IHP SG13G2 macro that takes pixel-hit clusters from
+four link decoders and sends one 64-bit result word per cluster to its
+fragment port. The concentrator carries four instances per die, one per group
+of four sensor modules. These notes give the top level what it needs to place,
+power, clock, constrain and test those instances. Ports and registers are
+specified in the interface notes (Susak-CLS interface), and the design in the
+specification (Susak-CLS specification).
+
+Figures below come from sign-off run 3 (run record signoff-3) and from
+``make views`` and ``make views-check`` on that run's final database. The
+release run will refresh them. The block is not signed off yet. Sign-off run 3
+missed setup at the slow corner by 0.386 ns inside the block, and the open
+items are listed with the project's status. Since that run, a register stage
+has been added to the BIST read path and to the requantizer. The committed
+views and every figure here belong to the RTL before that change until the
+release run replaces them.
+
+Hand-off views
+--------------
+
+Every view is written from the final database by ``make views``. Each timing
+model is written in an OpenROAD session that loads only its own corner.
+
+=================  ======================================  =========
+view               file under ``build/susak_cls/views/``   committed
+=================  ======================================  =========
+layout             ``../final/susak_cls.gds``              no
+abstract           ``susak_cls.lef``                       yes
+netlist, scan      ``susak_cls.v``                         no
+parasitics         ``susak_cls_CORNER.spef``               no
+constraints        ``susak_cls_MODE.sdc``                  no
+timing models      ``susak_cls_CORNER.lib``                yes
+clock insertion    ``susak_cls_CORNER.insertion``          yes
+pin order          ``susak_cls.pins``                      yes
+=================  ======================================  =========
+
+CORNER is ``slow``, ``typical`` or ``fast``, and MODE is ``func`` or
+``shift``. The committed copies are in ``views/``.
+
+The SDC views are the block's own mode constraints as read on the final
+database, with each port delay tied to its reference register
+(``-reference_pin``). They serve flat timing of the top with the block's
+netlist and SPEF.
+
+Outline and pins
+----------------
+
+The outline has been fixed since the RTL freeze. The die is
+1546.56 x 1296.54 um, with the origin at its lower left corner. The block's own cells keep 10.08 um from
+the east and west edges and 11.34 um from the north and south edges.
+
+Every signal pin is a 0.2 um wide, 1.0 um deep rectangle on the die edge.
+Positions are pin centres in um along the edge, from the pin order file
+(sign-off run 3).
+
+=====  ======  ============================================  ==================  =====
+edge   layer   pins, in order along the edge                 span (um)           pitch
+=====  ======  ============================================  ==================  =====
+west   Metal3  ``hit0_data[0..31]``, ``hit0_valid``,         y 154.98 to 265.86  3.36
+               ``hit0_ready``
+west   Metal3  link 1, same order                            y 393.12 to 504.00  3.36
+west   Metal3  link 2, same order                            y 790.02 to 900.90  3.36
+west   Metal3  link 3, same order                            y 1031.94 to        3.36
+                                                             1142.82
+east   Metal3  ``frag_data[0..63]``, ``frag_valid``,         y 982.80 to         2.52
+               ``frag_ready``                                1146.60
+north  Metal2  ``ring_clk``, ``ring_rst_n``, ``ring_din``,   x 639.36 to 658.56  4.80
+               ``ring_load``, ``ring_dout``
+south  Metal2  ``scan_en``, ``scan_mode``,                   x 491.04 to 960.48  2.88
+               ``scan_in[0..8]``, ``scan_out[0..8]``,
+               ``bist_en``, ``bist_sel``, ``bist_addr``,
+               ``bist_wen``, ``bist_ren``,
+               ``bist_din[0..63]``, ``clk``, ``rst_n``,
+               ``bist_dout[0..63]``
+=====  ======  ============================================  ==================  =====
+
+The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
+block and leaves TopMetal2 free. ``clk`` and ``ring_clk`` are marked as clock
+pins. The clock pins load the top with 0.138 pF (``clk``) and 0.131 pF
+(``ring_clk``) at the slow corner, since each drives the root buffer of its
+tree (timing models, sign-off run 3).
+
+Bits 31 to 27 of each ``hitN_data`` are reserved and not read inside the
+block. The top must still drive them, because the pins have no gate behind
+them.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, each 2.2 um wide and the
+full height of the die:
+
+====  =====  ================================
+net   count  strap centres (x, um)
+====  =====  ================================
+VDD   20     61.48 + 75.6 n, n = 0 to 19
+VSS   21     23.68 + 75.6 n, n = 0 to 20
+====  =====  ================================
+
+The top joins them from TopMetal2. We expect a horizontal TopMetal2 grid over
+the die, joined to the block's straps by ``add_pdn_connect`` (TopVia2) in a
+macro grid, with no TopMetal1 of the top's own over the block. TopMetal2 is
+left entirely to the top.
+
+Static IR drop is limited to 3% per rail over the whole chip, and the drops
+of the two levels add. In sign-off run 3 the block's own drop was 0.114% on
+VDD (1.37 mV) and 0.149% on VSS (1.78 mV), with ideal supplies on its
+TopMetal1 straps. The top's grid may therefore drop at most 2.886% on VDD
+and 2.851% on VSS from its bumps to the straps of each instance. The block
+drew 19.09 mW on the bench workload at the typical corner in the same run,
+so four instances draw about 76 mW.
+
+Clocks
+------
+
+``clk`` runs at 137.5 MHz (7.27 ns) and ``ring_clk`` at 40 MHz (25 ns),
+asynchronous to ``clk``. In scan shift both run at 25 MHz (40 ns). Only the
+ring handshake, its held data and the reset synchronizers cross between the
+two clocks inside the block, so the top needs no relation between them.
+The four instances may share one ``ring_clk`` and one ``clk`` tree.
+
+The port budgets count from the clock edge at the block's reference register
+(the register nearest the mean arrival), not from the clock pin. The top's
+tree must therefore deliver each clock to the macro pin one insertion delay
+ahead of its own registers that talk to the block. Insertion delays are from
+an ideal edge at the pin, early and late with the 5% derates, from ``make
+views`` on sign-off run 3's database:
+
+=========  =======  ==================  ==================  ==============
+clock      corner   reference (ns)      register mean (ns)  tree (ns)
+=========  =======  ==================  ==================  ==============
+clk        slow     2.092 to 2.312      2.290               1.333 to 2.605
+clk        typical  1.384 to 1.530      1.486               0.868 to 1.686
+clk        fast     0.959 to 1.060      1.039               0.614 to 1.180
+ring_clk   slow     0.908 to 1.003      0.974               0.924 to 1.055
+ring_clk   typical  0.600 to 0.663      0.642               0.604 to 0.695
+ring_clk   fast     0.422 to 0.467      0.454               0.430 to 0.486
+=========  =======  ==================  ==================  ==============
+
+The tree column is the earliest and latest clock pin of the block at that
+corner, without derates (the timing models' ``min_clock_tree_path`` and
+``max_clock_tree_path``). The early end of ``clk`` is the SRAM clock pins,
+which are kept ahead of the registers on purpose (Susak-CLS specification,
+Clock tree). Sign-off run 3 held the port registers of ``clk`` within
+0.296 ns of the mean and those of ``ring_clk`` within 0.045 ns at the slow
+corner.
+
+A slower edge at the pin than an ideal one adds to these figures. With the
+edge of ``sg13g2_buf_4`` (0.23 ns at the slow corner) the reference register
+of ``clk`` is reached 0.09 ns later, and 0.02 ns later at the fast corner
+(``make views-check``, sign-off run 3). The top's tree should drive the clock
+pins with a sharp edge and count that delay in its balance.
+
+Resets and start-up
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - Sampled by a two-stage synchronizer on ``clk``. Clears intake, banks,
+       sequence numbers, windows, reorder slots, status counters and
+       configuration registers. Weight SRAM contents and the BIST tested bits
+       stay. A ring command held meanwhile completes after it.
+   * - ``ring_rst_n``
+     - Asserted at once and released through a synchronizer on ``ring_clk``.
+       Clears the ring shift register and both sides of the handshake, and
+       drops a pending command. Core traffic goes on, and ``ring_dout`` is low
+       during it.
+
+The core reset is synchronous. The core enters reset at the second rising
+edge of ``clk`` after ``rst_n`` falls and leaves it at the second after it
+rises, so ``clk`` must run while ``rst_n`` is low. ``hitN_ready`` and
+``frag_valid`` are low from the first cycle in reset to the first cycle after
+it. The ring side leaves reset at the second ``ring_clk`` edge after
+``ring_rst_n`` rises, and a host shifts from the third edge on. ``bist_en``
+high holds the core in reset as ``rst_n`` does.
+
+After a core reset weight set 0 is selected, and a write into the selected
+set is refused. The host therefore loads an instance in this order, and
+nothing is refused:
+
+#. select set 1
+#. the weight writes of set 0
+#. the thresholds, the shifts of set 0, select set 0, then the shifts of set 1
+#. the weight writes of set 1, if set 1 is used
+
+After a later core reset only step 3 is repeated, since the weights survive
+it.
+
+Port budgets
+------------
+
+The top must meet these budgets at each edge in functional mode. Every input
+may change from 0 ns after the reference edge (``-min 0``) and must be stable
+by the budget. Every output may change from 0 ns after the reference edge and
+is stable by the period less the budget, which leaves the budget to the top. The block was timed with ``sg13g2_buf_4`` on every input, 20 fF on
+every output, 0.22 ns setup and 0.05 ns hold uncertainty and 5% derates. The
+last two columns are the block's own slack at its ports on sign-off run 3's
+routed database (``make views-check``, the block's session with its own
+SPEF), worst setup at the slow corner and worst hold at the fast corner.
+
+=====  ====================================  =========  =========  ========
+edge   ports                                 budget     setup      hold
+                                             (ns)       slow (ns)  fast (ns)
+=====  ====================================  =========  =========  ========
+west   ``hitN_valid``, ``hitN_data`` in      2.9        +2.257     +0.111
+west   ``hitN_ready`` out                    2.9        +0.431     +0.261
+east   ``frag_ready`` in                     3.6        +0.846     +0.091
+east   ``frag_valid``, ``frag_data`` out     3.6        +0.526     +0.139
+north  ``ring_din``, ``ring_load`` in        11         +10.140    +0.228
+north  ``ring_dout`` out                     11         +12.674    +0.302
+south  BIST inputs                           3.6        +1.929     +0.050
+south  ``bist_dout`` out                     3.6        +2.372     +0.130
+=====  ====================================  =========  =========  ========
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and bounded to one core period.
+``scan_en`` and ``scan_mode`` are held low in functional use.
+
+Timing models
+-------------
+
+``write_timing_model`` leaves the block's 5% derates out of its arcs, and its
+input arcs are single values. We checked the models against the block with a
+test top (``tests/cases/views/``) that wires every port of one instance to its
+own ports, timed once in OpenSTA on the Liberty and once in OpenROAD on the
+LEF and the Liberty, with the block's own clocks, drivers, loads and port
+delays. ``make views-check`` compares its port slack, moved by the insertion
+delay above, with the block's own figures at the slow and fast corners. On
+sign-off run 3's database both tools gave the same figures:
+
+- outputs agree within 0.018 ns at the slow corner and 0.004 ns at the fast
+  corner, setup and hold
+- inputs read better on the model than in the block, by 0.07 to 0.19 ns at
+  the slow corner and 0.03 to 0.08 ns at the fast corner, which is the
+  derate that the model leaves out
+- ``hitN_ready`` hold reads 1.59 ns (slow) and 0.60 ns (fast) better on the
+  model, because the model has one arc per output, the latest, and the
+  earliest path to ``hitN_ready`` is much shorter
+
+The top must therefore keep 0.2 ns at the slow corner and 0.1 ns at the fast
+corner beyond what the models show at the block's inputs, and take the hold
+figure of ``hitN_ready`` from the table above, or time the instances flat
+with the netlist, the SDC and the SPEF views. The block's internal derates
+are in neither the Liberty nor the insertion table, so the top applies its
+own derates to the model's arcs as to any cell.
+
+Ring chaining
+-------------
+
+The four instances form one configuration ring. ``ring_dout`` of each
+instance drives ``ring_din`` of the next, and ``ring_clk``, ``ring_load``
+and ``ring_rst_n`` go to all four. A host sends bit 47 of the last instance's
+frame first and pulses ``ring_load`` for one cycle after 192 shifts (48 per
+instance). Every instance then takes its frame as a command and loads its
+response in its place.
+
+The budgets leave 3 ns of the 25 ns period for the wire from one instance to
+the next. The block itself leaves far more. On sign-off run 3's database
+``ring_dout`` settled 1.1 ns after the reference edge at the slow corner, and ``ring_din``
+was needed by 21.1 ns. Hold is the tighter side. At the fast corner
+``ring_dout`` changed no earlier than 0.35 ns after the reference edge, and
+``ring_din`` could change from 0.23 ns before it. The ``ring_clk`` of an
+instance may therefore reach its reference register up to about 0.5 ns, plus
+the wire delay, after that of the instance that feeds it.
+
+Scan and test
+-------------
+
+Every flip-flop is a scan flop. Each instance has eight chains on ``clk``
+(``scan_in[0..7]`` to ``scan_out[0..7]``, 698 or 699 flops each) and one on
+``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``, 130 flops), all flushed on
+the final netlist in sign-off run 3 (``make scan-sim``).
+
+- ``scan_mode`` is held high for the whole test. It bypasses both reset
+  synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` directly.
+- ``scan_en`` is high while the chains shift and low in capture cycles. It
+  is also the test enable of every clock gate.
+- In shift mode both clocks run at 40 ns, and the scan ports have 10 ns in
+  and out. Chain 8 shifts on ``ring_clk``, so the tester runs ``ring_clk``
+  during the shift as well.
+- In functional use ``scan_mode`` and ``scan_en`` are held low. ``scan_out``
+  is not sampled then, and ``scan_out[8]`` changes with ``ring_clk``.
+
+The top may join the chains of the four instances end to end or bring them
+out in parallel. A chain that crosses from one instance to another needs the
+same clock on both ends, so chain 8 joins only other ``ring_clk`` chains, and
+the top's own hold check must cover each such hop.
+
+In sign-off run 3 the shift-mode hold at ``scan_in[0]`` missed by 0.005 ns at
+the fast corner, with the tester's input changing at the reference edge
+(``-min 0``). Until the release run closes it, the top should hold the scan
+inputs a little past the edge.
+
+SRAM BIST port
+--------------
+
+While ``bist_en`` is high the functional logic is in reset and ``bist_sel``
+selects one SRAM (0 to 3 hit banks, 4 and 5 weights, 6 reorder, 7 none). A
+request sampled at edge n reaches the SRAM at edge n + 2, and read data
+appears on ``bist_dout`` after edge n + 5, so a host waits five cycles after
+its last request before it lowers ``bist_en``. A BIST write into a weight SRAM
+sets that SRAM's tested bit, and the host must load the weights again
+afterwards. The four instances can share the BIST inputs and be tested
+together. Their ``bist_dout`` ports are separate.
+
+Physical integration
+--------------------
+
+- Fill and density: the block's GDS holds filler cells but no metal or
+  active fill, and sign-off's DRC did not check density. The top fills the
+  whole die, over the instances too, and checks density on the merged GDS.
+- Antennas: the block has an ``sg13g2_antennanp`` beside every input pin
+  that has a gate behind it (208 per instance), but the LEF abstract carries
+  no antenna figures, so the top's antenna check sees neither the block's
+  gates nor its diodes. The top puts a diode beside each of its own gates that
+  a block output drives, and checks the merged GDS with the kit's antenna
+  deck.
+- Keep-out: the top routes nothing on Metal1 to Metal5 or TopMetal1 over an
+  instance. Its cells need no halo for the block's own rules, but each pin
+  edge needs room for the top's pin wires, buffers and diodes. Instances
+  should not abut at an edge that carries pins.
+- The SRAMs inside the block are the kit's macros, whose GDS the top merges
+  as the block did.
+
+Not checked at the block
+------------------------
+
+- Density and the layers' fill rules, since fill belongs to the top.
+- Antennas of nets that cross the block's edge, since only the top has their
+  wires.
+- IR drop from the bumps, since the block's analysis fed ideal supplies at its
+  TopMetal1 straps.
+- Timing between instances and the top's own logic, which needs the top's
+  tree. The views check covers the models against the block only.
+- Hold at ``hitN_ready`` on the timing models, which the models can't
+  represent.
+- The RTL change after sign-off run 3 (the extra BIST read stage and the
+  requantizer stage), which the release run will bring into every view.

@@ -73,8 +73,13 @@ Closed:
 - Constraints for the `func` and `shift` modes; flow from synthesis through
   scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
   repair, a scripted two-pass incremental ECO, fill and GDS, with hand-off
-  views (LEF, Liberty at slow, typical and fast from one session each,
-  netlist, SPEF, SDC, pin order) built by `make views`.
+  views built by `make views`: GDS, LEF abstract, scan-inserted netlist,
+  SPEF per corner, SDC per mode (`func`, `shift`), pin order, and Liberty
+  timing models at slow, typical and fast, each from a session with only
+  its corner loaded, with their clock insertion delays. The LEF, the Liberty
+  files and the pin order are committed in [views/](views/README.md), and
+  `make views-check` holds the models to the block's own port timing. Their
+  use at the top is in [doc/integration.rst](doc/integration.rst).
 - DRC, LVS, antenna, clocks, IR drop, power, equivalence, gate-level
   simulation, crossings and goals pass in sign-off.
 
