@@ -208,6 +208,92 @@ foreach net [$block getNets] {
   }
 }
 
+# CROSSINGS OF AN SRAM
+# A clock net whose driver and load lie on opposite sides of an SRAM routes round the SRAM's end, which the tree
+# builder's estimate does not see (a delay chain that crossed weight SRAM 1 twice reached its clock gate 0.7 ns
+# late on the global route, cts-3). Such a load moves up onto the nearest net of its own branch, through at most
+# two buffers, whose driver lies on its side and reaches it without the detour. Two buffers take about as long as
+# one detour, and a load that would skip more stays, since its branch would then run early by as much.
+proc sram_detour {from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  set worst 0
+  foreach box $::macro_boxes {
+    if {!(($y1 < [$box yMin] && $y2 > [$box yMax]) || ($y1 > [$box yMax] && $y2 < [$box yMin]))} {
+      continue
+    }
+    if {max($x1, $x2) < [$box xMin] || min($x1, $x2) > [$box xMax]} {
+      continue
+    }
+    set detour [expr {$x1 + $x2 - 2 * [$box xMin] - abs($x1 - $x2)}]
+    if {[$box xMax] < [[$::block getCoreArea] xMax] - [$::block getDbUnitsPerMicron]} {
+      set detour [expr {min($detour, 2 * [$box xMax] - $x1 - $x2 - abs($x1 - $x2))}]
+    }
+    set worst [expr {max($worst, $detour)}]
+  }
+  return $worst
+}
+
+proc term_point {term} {
+  set box [$term getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+
+set detour_limit [expr {200 * [$block getDbUnitsPerMicron]}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  foreach term [clock_loads $net] {
+    set detour [sram_detour [term_point $driver] [term_point $term]]
+    if {$detour <= $detour_limit} {
+      continue
+    }
+    set target ""
+    set buffer [$driver getInst]
+    set skipped 0
+    while {[string match sg13g2_buf_* [[$buffer getMaster] getName]] && [incr skipped] <= 2} {
+      set parent [[$buffer findITerm A] getNet]
+      set parent_driver ""
+      foreach other [$parent getITerms] {
+        if {[$other isOutputSignal]} {
+          set parent_driver $other
+        }
+      }
+      if {$parent_driver eq ""} {
+        break
+      }
+      if {[sram_detour [term_point $parent_driver] [term_point $term]] <= $detour_limit \
+          && [llength [clock_loads $parent]] < $cts_cluster_size} {
+        set target $parent
+        break
+      }
+      set buffer [$parent_driver getInst]
+    }
+    if {$target eq ""} {
+      puts [format "cts: %s to %s passes an SRAM with %.0f um of detour, and no net of its branch is nearer" \
+        [$net getName] [[$term getInst] getName] [expr {$detour / double([$block getDbUnitsPerMicron])}]]
+      continue
+    }
+    $term disconnect
+    $term connect $target
+    incr moved
+    puts [format "cts: %s moves from %s to %s, saving %.0f um of detour" [[$term getInst] getName] [$net getName] \
+      [$target getName] [expr {$detour / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+puts "cts: $moved clock loads moved off SRAM crossings"
+
 # PROPAGATED CLOCKS
 # Port budgets count from the mean arrival at the registers, which exists only now.
 set ::clock_tree_built 1
