@@ -373,7 +373,8 @@ def check(committed):
     with tempfile.TemporaryDirectory() as fresh:
         generate(fresh)
         expected = listing(fresh)
-        present = listing(committed)
+        # Hand-written inputs of other tests share the folder, in folders of their own.
+        present = {name for name in listing(committed) if name.split(os.sep)[0] in CASES}
         faults = [f"missing {name}" for name in sorted(expected - present)]
         faults += [f"not generated {name}" for name in sorted(present - expected)]
         for name in sorted(expected & present):
