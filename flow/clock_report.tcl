@@ -46,8 +46,7 @@ set port_registers {}
 foreach {direction ports end} [list -from [all_inputs -no_clocks] endpoint -to [all_outputs] startpoint] {
   foreach path [find_timing_paths $direction $ports -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
     set pin [get_property $path $end]
-    set cell [get_cells -quiet -of_objects $pin]
-    if {[llength $cell]} {
+    foreach cell [get_cells -quiet -of_objects $pin] {
       dict set port_registers [get_full_name $cell] 1
     }
   }
