@@ -89,7 +89,8 @@ $(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRA
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
 	REPORT_STAGE=route REPORT_DB=route.odb REPORT_MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/mode_report.tcl
 
-# Timing repair on extracted parasitics, with an incremental route: two functional passes, then the shift mode's.
+# Timing repair on extracted parasitics, with an incremental route: three functional passes, then the shift
+# mode's.
 ECO_PASS1_DB := $(BUILD_DIR)/eco/pass1/eco.odb
 $(ECO_PASS1_DB): $(ROUTE_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
@@ -100,9 +101,14 @@ $(ECO_PASS2_DB): $(ECO_PASS1_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $
 	mkdir -p $(@D)
 	ECO_PASS=2 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
-$(ECO_DB): $(ECO_PASS2_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+ECO_PASS3_DB := $(BUILD_DIR)/eco/pass3/eco.odb
+$(ECO_PASS3_DB): $(ECO_PASS2_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	ECO_PASS=3 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+$(ECO_DB): $(ECO_PASS3_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	mkdir -p $(@D)
+	ECO_PASS=4 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=func $(OPENROAD_RUN) -log $(@D)/func.log flow/mode_report.tcl
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)

@@ -120,6 +120,9 @@ set route_end_iteration 40
 # 30% tighter and buffers nets longer than 600 um.
 set repair_margin 30
 set repair_wire_length 600
+set eco_modes {func func func shift}
+set eco_setup_margin 0.05
+set eco_hold_margin 0.08
 set sram_input_slew 0.40                   ;# slow corner, two thirds of the SRAM's own limit
 set sram_output_reach 150.0
 set sram_pin_buffer sg13g2_buf_8

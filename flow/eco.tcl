@@ -2,24 +2,31 @@ source flow/config.tcl
 source flow/sram_pins.tcl
 set_thread_count $threads
 
-# Three passes, each in a session of its own: the first repairs on the route stage's extraction, the second on the
-# first's, which sees the wiring of the nets that the first pass added or routed again. The third repairs hold in
-# the shift mode, whose constraints can't share a session with the functional ones.
+# Four passes, each in a session of its own and each on the previous one's extraction, which sees the wiring of
+# the nets that it added or routed again. Three repair in the func mode, and the last repairs hold in the shift
+# mode, whose constraints can't share a session with the functional ones.
 set pass $::env(ECO_PASS)
-set mode func
+set mode [lindex $eco_modes [expr {$pass - 1}]]
+set last_func [expr {$pass - 1 == [lindex [lsearch -all $eco_modes func] end]}]
 if {$pass == 1} {
   set source $::env(BUILD_DIR)/route
   set source_db $source/route.odb
-  set out $::env(BUILD_DIR)/eco/pass1
-} elseif {$pass == 2} {
-  set source $::env(BUILD_DIR)/eco/pass1
-  set source_db $source/eco.odb
-  set out $::env(BUILD_DIR)/eco/pass2
 } else {
-  set source $::env(BUILD_DIR)/eco/pass2
+  set source $::env(BUILD_DIR)/eco/pass[expr {$pass - 1}]
   set source_db $source/eco.odb
+}
+set out $::env(BUILD_DIR)/eco/pass$pass
+if {$pass == [llength $eco_modes]} {
   set out $::env(BUILD_DIR)/eco
-  set mode shift
+}
+
+# Rerouting the touched nets and their neighbours moved endpoints by up to 0.05 ns between passes (route-4), so
+# the last functional pass repairs to margins that cover the route after it.
+set setup_margin 0.0
+set pass_hold_margin $hold_margin
+if {$last_func} {
+  set setup_margin $eco_setup_margin
+  set pass_hold_margin $eco_hold_margin
 }
 file mkdir $out
 
@@ -179,9 +186,9 @@ foreach net [$block getNets] {
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
 repair_sram_pins eco$pass
 if {$mode eq "func"} {
-  repair_timing -setup -skip_last_gasp
+  repair_timing -setup -skip_last_gasp -setup_margin $setup_margin
 }
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $pass_hold_margin
 
 set changed 0
 foreach inst [$block getInsts] {
