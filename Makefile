@@ -106,10 +106,16 @@ $(ECO_PASS3_DB): $(ECO_PASS2_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $
 	mkdir -p $(@D)
 	ECO_PASS=3 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
-$(ECO_DB): $(ECO_PASS3_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+ECO_PASS4_DB := $(BUILD_DIR)/eco/pass4/eco.odb
+$(ECO_PASS4_DB): $(ECO_PASS3_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	ECO_PASS=4 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
+
+# The last misses, cell by cell, then both modes timed on the result.
+$(ECO_DB): $(ECO_PASS4_DB) flow/eco_fix.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+	$(OPENROAD_RUN) -log $(@D)/fix.log flow/eco_fix.tcl
 	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=func $(OPENROAD_RUN) -log $(@D)/func.log flow/mode_report.tcl
+	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/mode_report.tcl
 
 $(FINAL_DB): $(ECO_DB) flow/finish.tcl $(FLOW_CONFIG)
 	mkdir -p $(@D)

@@ -16,9 +16,6 @@ if {$pass == 1} {
   set source_db $source/eco.odb
 }
 set out $::env(BUILD_DIR)/eco/pass$pass
-if {$pass == [llength $eco_modes]} {
-  set out $::env(BUILD_DIR)/eco
-}
 
 # Rerouting the touched nets and their neighbours moved endpoints by up to 0.05 ns between passes (route-4), so
 # the last functional pass repairs to margins that cover the route after it.

@@ -1,0 +1,168 @@
+source flow/config.tcl
+source flow/sram_pins.tcl
+set_thread_count $threads
+
+# The last few misses after the ECO passes, mended cell by cell on the extracted database. repair_timing times
+# its own new nets without parasitics (EST-0027), and every incremental route of the passes moved untouched
+# endpoints by up to 0.15 ns, so each pass left misses that it had counted as mended (route-4). Here the list is
+# taken from the extraction before anything changes, and only the nets that change are routed again.
+set source $::env(BUILD_DIR)/eco/pass[llength $eco_modes]
+set out $::env(BUILD_DIR)/eco
+file mkdir $out
+
+# READ
+read_db $source/eco.odb
+set block [ord::get_db_block]
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $cell_lib($corner)
+  foreach lib $macro_lib($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+# The scan enable stays free, as in the passes, so the shift paths are judged for hold too.
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer_min-$route_layer_max
+set_dont_use $dont_use
+foreach corner $corners {
+  read_spef -corner $corner $source/${design}_$corner.spef
+}
+
+# HOLD MISSES
+# Each register or SRAM input under the hold margin at either corner gets a delay cell in front of it, if its
+# setup slack can pay for the cell. Ports are left to the report.
+set hold_pins {}
+foreach corner $corners {
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[dict exists $hold_pins $name] || ![llength [get_cells -quiet -of_objects $pin]]} {
+      continue
+    }
+    dict set hold_pins $name [list $pin [get_property $path slack] [get_property $pin slack_max]]
+  }
+}
+
+set before {}
+set places {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set net_pins_before {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins_before [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+remove_fillers
+
+# SRAM PINS
+repair_sram_pins fix
+
+# DELAY CELLS
+set inserted 0
+set skipped 0
+dict for {name entry} $hold_pins {
+  lassign $entry pin hold setup
+  if {$setup < $hold_fix_setup_reserve} {
+    puts [format "eco fix: %s keeps %.3f ns of hold, since its setup slack is %.3f ns" $name $hold $setup]
+    incr skipped
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  set cell hold_fix_[incr inserted]
+  insert_buffer -buffer_cell $hold_fix_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+    [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
+  puts [format "eco fix: %s had %.3f ns of hold and %.3f ns of setup, now behind %s" $name $hold $setup $cell]
+}
+puts "eco fix: $inserted delay cells inserted, $skipped misses left"
+
+# PLACEMENT
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# ROUTE
+# Only the nets whose pins changed or whose cells moved are routed again. Clock nets and every other net keep
+# their wiring.
+set dirty {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] isBlock] || [string match FILLER* $name]} {
+    continue
+  }
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
+      || [dict get $places $name] ne [$inst getLocation]} {
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set dirty [$net getName] $net
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && (![dict exists $net_pins_before [$net getName]] \
+      || [dict get $net_pins_before [$net getName]] ne [net_pins $net])} {
+    dict set dirty [$net getName] $net
+  }
+}
+foreach net [dict values $dirty] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco fix: [dict size $dirty] nets routed again"
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+filler_placement $fill_cells
+global_connect
+file delete $out/drc.rpt
+detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 4} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
+global_connect
+
+set markers 0
+if {[file exists $out/drc.rpt]} {
+  set handle [open $out/drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+}
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "eco fix: $markers router markers, $antennas nets with antenna violations"
+if {$markers || $antennas} {
+  write_db $out/eco_failed.odb
+  error "the ECO route left $markers markers and $antennas antenna violations"
+}
+write_db $out/eco.odb
+write_corner_spefs $out $corners
