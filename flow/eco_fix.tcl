@@ -33,17 +33,22 @@ foreach corner $corners {
 
 # HOLD MISSES
 # Each register or SRAM input under the hold margin at either corner gets a delay cell in front of it, if its
-# setup slack can pay for the cell. Ports are left to the report.
+# setup slack can pay for the cell: the short cell (0.3 ns at the slow corner, 0.13 at the fast) for a miss of up
+# to 0.2 ns, else the long one (0.7 and 0.3 ns). Ports are left to the report.
 set hold_pins {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
       -group_path_count 2000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
-    if {[dict exists $hold_pins $name] || ![llength [get_cells -quiet -of_objects $pin]]} {
+    if {![llength [get_cells -quiet -of_objects $pin]]} {
       continue
     }
-    dict set hold_pins $name [list $pin [get_property $path slack] [get_property $pin slack_max]]
+    set slack [get_property $path slack]
+    if {[dict exists $hold_pins $name]} {
+      set slack [expr {min($slack, [lindex [dict get $hold_pins $name] 1])}]
+    }
+    dict set hold_pins $name [list $pin $slack [get_property $pin slack_max]]
   }
 }
 
@@ -78,7 +83,9 @@ set inserted 0
 set skipped 0
 dict for {name entry} $hold_pins {
   lassign $entry pin hold setup
-  if {$setup < $hold_fix_setup_reserve} {
+  set delay_cell [lindex $hold_fix_cells [expr {$hold < -0.2}]]
+  set reserve [lindex $hold_fix_setup_reserve [expr {$hold < -0.2}]]
+  if {$setup < $reserve} {
     puts [format "eco fix: %s keeps %.3f ns of hold, since its setup slack is %.3f ns" $name $hold $setup]
     incr skipped
     continue
@@ -87,9 +94,10 @@ dict for {name entry} $hold_pins {
   lassign [$inst getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
   set cell hold_fix_[incr inserted]
-  insert_buffer -buffer_cell $hold_fix_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
     [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
-  puts [format "eco fix: %s had %.3f ns of hold and %.3f ns of setup, now behind %s" $name $hold $setup $cell]
+  puts [format "eco fix: %s had %.3f ns of hold and %.3f ns of setup, now behind %s (%s)" $name $hold $setup $cell \
+    $delay_cell]
 }
 puts "eco fix: $inserted delay cells inserted, $skipped misses left"
 
