@@ -35,21 +35,27 @@ foreach corner $corners {
 # Each register or SRAM input under the hold margin at either corner gets a delay cell in front of it, if its
 # setup slack can pay for the cell: the short cell (0.3 ns at the slow corner, 0.13 at the fast) for a miss of up
 # to 0.2 ns, else the long one (0.7 and 0.3 ns). Ports are left to the report.
-set hold_pins {}
+# The path ends are read out before any other timing query, which would free them.
+set hold_ends {}
 foreach corner $corners {
   foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
       -group_path_count 2000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {![llength [get_cells -quiet -of_objects $pin]]} {
-      continue
-    }
-    set slack [get_property $path slack]
-    if {[dict exists $hold_pins $name]} {
-      set slack [expr {min($slack, [lindex [dict get $hold_pins $name] 1])}]
-    }
-    dict set hold_pins $name [list $pin $slack [get_property $pin slack_max]]
+    lappend hold_ends [get_property $path endpoint] [get_property $path slack]
   }
+}
+set hold_pins {}
+foreach {pin slack} $hold_ends {
+  set name [get_full_name $pin]
+  if {![llength [get_cells -quiet -of_objects $pin]]} {
+    continue
+  }
+  if {[dict exists $hold_pins $name]} {
+    set slack [expr {min($slack, [lindex [dict get $hold_pins $name] 1])}]
+  }
+  dict set hold_pins $name [list $pin $slack]
+}
+dict for {name entry} $hold_pins {
+  dict lappend hold_pins $name [get_property [lindex $entry 0] slack_max]
 }
 
 set before {}
