@@ -163,9 +163,12 @@ views-check: views
 
 # The project's own scan shift and reset simulations and the views check run ahead of the sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
+# The sign-off command runs even when one of the project's own checks fails, and the target then fails.
 signoff: $(FINAL_GDS) views congestion
-	$(MAKE) scan-sim xcheck views-check
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS)
+	$(MAKE) -k scan-sim xcheck views-check; own=$$?; \
+	  $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  if [ $$own -ne 0 ]; then echo "signoff: a project check failed (scan-sim, xcheck or views-check)"; exit 1; fi; \
+	  exit $$status
 
 early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(BUILD_DIR)/early -j $(NUM_THREADS)

@@ -9,14 +9,14 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-Figures below come from sign-off run 3 (run record signoff-3) and from
-``make views`` and ``make views-check`` on that run's final database. The
-release run will refresh them. The block is not signed off yet. Sign-off run 3
-missed setup at the slow corner by 0.386 ns inside the block, and the open
-items are listed with the project's status. Since that run, a register stage
-has been added to the BIST read path and to the requantizer. The committed
-views and every figure here belong to the RTL before that change until the
-release run replaces them.
+The committed views, the clock insertion delays and the IR drop below come
+from sign-off run 4 (run record signoff-4) and from ``make views`` on that
+run's final database. Other figures still name sign-off run 3, whose
+database had the RTL before the BIST read stage and the requantizer's result
+stage were added, and are marked so. The block is not signed off yet: sign-off
+run 4 missed hold by 0.010 ns at the slow corner and 0.003 ns at the fast
+corner, one BIST data register of weight SRAM 1 each, and the open items are
+listed with the project's status.
 
 Hand-off views
 --------------
@@ -106,12 +106,12 @@ macro grid, with no TopMetal1 of the top's own over the block. TopMetal2 is
 left entirely to the top.
 
 Static IR drop is limited to 3% per rail over the whole chip, and the drops
-of the two levels add. In sign-off run 3 the block's own drop was 0.114% on
-VDD (1.37 mV) and 0.149% on VSS (1.78 mV), with ideal supplies on its
-TopMetal1 straps. The top's grid may therefore drop at most 2.886% on VDD
-and 2.851% on VSS from its bumps to the straps of each instance. The block
-drew 19.09 mW on the bench workload at the typical corner in the same run,
-so four instances draw about 76 mW.
+of the two levels add. In sign-off run 4 the block's own drop was 0.148% on
+VDD (1.77 mV) and 0.134% on VSS (1.60 mV), with ideal supplies on its
+TopMetal1 straps. The top's grid may therefore drop at most 2.852% on VDD
+and 2.866% on VSS from its bumps to the straps of each instance. The block
+drew 19.61 mW on the bench workload at the typical corner in the same run,
+so four instances draw about 78 mW.
 
 Clocks
 ------
@@ -127,25 +127,27 @@ The port budgets count from the clock edge at the block's reference register
 tree must therefore deliver each clock to the macro pin one insertion delay
 ahead of its own registers that talk to the block. Insertion delays are from
 an ideal edge at the pin, early and late with the 5% derates, from ``make
-views`` on sign-off run 3's database:
+views`` on sign-off run 4's database:
 
-=========  =======  ==================  ==================  ==============
-clock      corner   reference (ns)      register mean (ns)  tree (ns)
-=========  =======  ==================  ==================  ==============
-clk        slow     2.092 to 2.312      2.290               1.333 to 2.605
-clk        typical  1.384 to 1.530      1.486               0.868 to 1.686
-clk        fast     0.959 to 1.060      1.039               0.614 to 1.180
-ring_clk   slow     0.908 to 1.003      0.974               0.924 to 1.055
-ring_clk   typical  0.600 to 0.663      0.642               0.604 to 0.695
-ring_clk   fast     0.422 to 0.467      0.454               0.430 to 0.486
-=========  =======  ==================  ==================  ==============
+=========  =======  ==================  ==================
+clock      corner   reference (ns)      register mean (ns)
+=========  =======  ==================  ==================
+clk        slow     2.235 to 2.470      2.328
+clk        typical  1.440 to 1.591      1.511
+clk        fast     1.009 to 1.116      1.055
+ring_clk   slow     0.942 to 1.041      1.005
+ring_clk   typical  0.631 to 0.697      0.670
+ring_clk   fast     0.448 to 0.495      0.478
+=========  =======  ==================  ==================
 
-The tree column is the earliest and latest clock pin of the block at that
-corner, without derates (the timing models' ``min_clock_tree_path`` and
-``max_clock_tree_path``). The early end of ``clk`` is the SRAM clock pins,
-which are kept ahead of the registers on purpose (Susak-CLS specification,
-Clock tree). Sign-off run 3 held the port registers of ``clk`` within
-0.296 ns of the mean and those of ``ring_clk`` within 0.045 ns at the slow
+The timing models also carry the earliest and latest clock pin of the block
+(``min_clock_tree_path`` and ``max_clock_tree_path``). The early end of
+``clk`` is the SRAM clock pins, which are kept ahead of the registers on
+purpose (Susak-CLS specification, Clock tree). The late end is the BIST
+registers of weight SRAM 1, whose clock copies route round that SRAM's west
+end (4.12 ns at the slow corner with derates, flow report on sign-off run
+4's database). Sign-off run 4 held the port registers of ``clk`` within
+0.183 ns of the mean and those of ``ring_clk`` within 0.054 ns at the slow
 corner.
 
 A slower edge at the pin than an ideal one adds to these figures. With the

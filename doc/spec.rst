@@ -479,6 +479,11 @@ hold buffers on the SRAM inputs. The bound we hold the tree to is that no SRAM
 clock pin is later than the register mean, and that its read path keeps at
 least 0.5 ns of slack. ``flow/clock_report.tcl`` reports the registers, the
 port registers and each SRAM clock pin apart at every stage from the tree on.
+In sign-off run 4 the SRAM clock pins came 0.41 to 1.35 ns ahead of the
+register mean, and the read paths kept at least 1.22 ns, within that bound.
+Its registers spread over 1.75 ns at the slow corner, because the clock
+copies of weight SRAM 1's BIST registers route round that SRAM's west end
+(4.12 ns, against a mean of 2.70 ns), and the port registers over 0.38 ns.
 
 Memories
 --------

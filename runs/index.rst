@@ -146,11 +146,69 @@ fast.
      - (flow report)
      - (flow report)
 
+   * - cts-2 (in :doc:`route-4`)
+     - 0f3127f
+     - tree with SRAM pin repair after hold repair (stopped)
+     - +0.017
+     - 0
+     - -0.101 (slow -0.248)
+     - not routed
+     - not run
+     - not recorded
+     - +1.101, +4.589
+     - +1.950, +4.926
+   * - cts-3 (in :doc:`route-4`)
+     - 0f3127f
+     - tree, shift-mode hold pass; global route (stopped in hold repair)
+     - +0.017
+     - 0
+     - -0.664 on the global route (501 ends)
+     - 0
+     - not run
+     - not recorded
+     - +1.101, +4.589
+     - +1.950, +4.926
+   * - route-4 (:doc:`route-4`)
+     - 0f3127f
+     - tree with SRAM crossings moved, global and detailed route, extracted
+     - -0.163
+     - -1.115
+     - -0.048 (slow -0.022)
+     - 0
+     - 0 router violations
+     - 1,264,713, 65%
+     - +0.562, +4.798
+     - +1.987, +5.291
+   * - eco-4 (:doc:`route-4`)
+     - 0f3127f
+     - four ECO passes and the fix stage
+     - +0.017
+     - 0
+     - +0.023 (slow -0.010)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 799,290 (sign-off)
+     - +0.642, +4.866
+     - +1.632, +5.196
+   * - signoff-4 (:doc:`signoff-4`)
+     - 0f3127f
+     - whole sign-off run on eco-4, recorded
+     - +0.017
+     - 0
+     - -0.003 (slow -0.010), 1 end each
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177
+     - (flow report)
+     - (flow report)
+
 Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.
 - :doc:`bench-1`: the bench on the RTL as Yosys reads it, and the mutants.
 - :doc:`signoff-1`: the first whole sign-off run, which the session's end cut short.
 - :doc:`signoff-2`: the first complete sign-off run, with worst paths, DRC, LVS, IR drop and power.
-- :doc:`signoff-3`: the recorded sign-off run on the final layout (figures in ``signoff.csv``).
-- ``route.png`` and ``congestion.png``: the routed layout of eco-3 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`signoff-3`: the recorded sign-off run on the layout of eco-3.
+- :doc:`route-4`: the causes of the signoff-3 misses, the closure changes and the runs that tested them.
+- :doc:`signoff-4`: the recorded sign-off run on the final layout (figures in ``signoff.csv``).
+- ``route.png`` and ``congestion.png``: the routed layout of eco-4 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

@@ -18,85 +18,108 @@ are in [doc/interface.rst](doc/interface.rst), the review findings in
 
 ## Targets and results
 
-The RTL is frozen at commit 6cff832 (no RTL change since). The frozen outline
-is a die of 1546.56 x 1296.54 um (2,005,177 um2) with a core of
-1526.40 x 1273.86 um at (10.08, 11.34) um, derived from the synthesized
-netlist at 56% utilization and 1.2:1 in [doc/spec.rst](doc/spec.rst), section
-Floorplan; the sign-off configuration holds the die area to it as a goal.
-Later RTL changes need a reason from a report, a review or a failing test.
+The outline was frozen with the RTL at commit 6cff832: a die of
+1546.56 x 1296.54 um (2,005,177 um2) with a core of 1526.40 x 1273.86 um at
+(10.08, 11.34) um, derived at 56% utilization and 1.2:1 in
+[doc/spec.rst](doc/spec.rst), section Floorplan. The flow takes it as fixed
+numbers, the floorplan check fails on any other outline, and the locked
+limits hold the die area to it. The RTL changed once since, at commit
+0f3127f, for the sign-off misses of signoff-3 (a result stage in the
+requantizer, a BIST read stage, no storage for the window row that no layer
+reads), with the review in [doc/design_review.rst](doc/design_review.rst)
+(R16 to R21).
 
-Figures below come from the runs named, on that RTL. The layout figures are
-those of sign-off run signoff-3, on the flow of commit e82c8fe (route stage
-of route-3, two-pass ECO). Records are in [runs/](runs/index.rst).
+Figures below come from sign-off run signoff-4 on commit e61ec48 (flow and
+RTL of that commit, eco-4 database), unless another run is named. Records
+are in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-3 (bench, goals) |
-| bench agreement with the model | 100% | 100% in all 11 runs | signoff-3 (bench) |
-| coverage, lines and branches | 90% | passes, no exclusion | signoff-3 (coverage), CI |
-| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-3 (mutants), CI |
-| cells | about 31,000 (estimate) | 27,324 mapped cells after synthesis | signoff-3 (size) |
-| outline | 56%, 1.2:1 | die 1546.56 x 1296.54 um, goal met | signoff-3 (goals) |
-| clk period, slow corner | 7.27 ns | setup -0.386 ns (4 endpoints, TNS -0.685 ns) | signoff-3 |
-| clk period, typical and fast | 7.27 ns | met | signoff-3 |
-| hold, every corner and mode | 0 ns | met but one shift-mode input: -0.005 ns at the fast corner | signoff-3 |
-| stall and weight-broadcast endpoints | met | +1.043 / +2.373 ns slow, +4.799 / +5.412 ns fast | eco-3 (flow report) |
-| clocks: tree, port registers near the mean, clock-pin slew | 500 ps, 150 ps | passes | signoff-3 (clocks) |
-| slew, capacitance, fanout | Liberty's limits | 6 SRAM data pins over the SRAM's slew limit, one SRAM output at 65 of 64 fF | signoff-3 (electrical) |
-| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-3 (`make scan-sim`) |
-| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-3 |
-| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-3 (routing, antenna) |
-| DRC, LVS | clean | 0 DRC violations (862 rules), 0 opens, 0 shorts | signoff-3 (drc, lvs) |
-| static IR drop | 3% per rail | VDD 0.114%, VSS 0.149% | signoff-3 (ir) |
-| power, bench workload, typical | | 19.09 mW | signoff-3 (power) |
-| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-3 (equiv, rtl, gatesim) |
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-4 (bench, goals) |
+| bench agreement with the model | 100% | 100% in all 11 runs | signoff-4 (bench) |
+| coverage, lines and branches | 90% | passes, no exclusion | signoff-4 (coverage), CI |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-4 (mutants), CI |
+| cells | about 31,000 (estimate); the locked plan of 62,000 is a ceiling | 34,735 (sign-off's synthesis count, `synth_cells`); 27,525 in sign-off's size check | signoff-4 (size) |
+| outline | 56%, 1.2:1, frozen | die 1546.56 x 1296.54 um, goal met | signoff-4 (goals) |
+| clk period, slow corner | 7.27 ns | setup +0.017 ns | signoff-4 |
+| clk period, typical and fast | 7.27 ns | setup +1.446 and +2.220 ns | signoff-4 |
+| hold, every corner and mode | 0 ns | typical met; slow -0.010 ns and fast -0.003 ns, one endpoint each, in func and shift | signoff-4 |
+| stall and weight-broadcast endpoints | met | +0.642 / +1.632 ns slow, +4.866 / +5.196 ns fast | eco-4 (flow report) |
+| clocks: port registers near the mean, clock-pin slew | 500 ps, 150 ps | 183 ps, 103 ps | signoff-4 (clocks) |
+| slew, capacitance, fanout | Liberty's and the SRAMs' limits | passes, 19 of 19 | signoff-4 (electrical) |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-4 (`make scan-sim`) |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-4 |
+| timing views against the block | the block's port budgets | 66 of 68 figures within tolerance; BIST input setup 0.259 ns optimistic at the slow corner (tolerance 0.257 ns) | signoff-4 (`make views-check`) |
+| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-4 (routing, antenna) |
+| DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | signoff-4 (drc, lvs) |
+| static IR drop | 3% per rail | VDD 0.148%, VSS 0.134% | signoff-4 (ir) |
+| power, bench workload, typical | | 19.61 mW | signoff-4 (power) |
+| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-4 (equiv, rtl, gatesim) |
 
-The sign-off figures of signoff-3 are recorded in `runs/signoff.csv` (`make
-signoff SIGNOFF_FLAGS=--record`).
+The sign-off figures of signoff-4 are recorded in `runs/signoff.csv`.
 
 ## Status
 
-The design is not signed off. The whole `signoff run` on the routed GDS
-(signoff-3) completed: every check but slack and electrical passes, DRC,
-LVS and clocks among them. Its verdict was SIGNOFF FAIL only because the
-shift-mode hold miss was not yet listed; with it listed, `signoff run
---only slack,electrical` reports both checks OPEN. The misses stand
-in [signoff/pending](signoff/pending) with their figures.
+The design is not signed off, and release 1.0 has not been made. The whole
+sign-off run signoff-4 passed every check but slack: four hold items, one
+endpoint each, by 0.003 to 0.010 ns, all at the BIST data registers of
+weight SRAM 1 (the SRAM pin electrical misses and the setup misses of
+signoff-3 are gone). Its verdict was SIGNOFF FAIL because the two fast-corner
+items were not yet on the pending list; with them listed, `signoff run
+--only slack` gives OPEN. The misses stand in [signoff/pending](signoff/pending)
+with their figures, together with the views check. The release run (a clean
+rebuild, then `signoff run --release`) was not run.
 
 Closed:
 
-- Specification, interface notes, review table (R1 to R15) and test plan.
+- Specification, interface notes, review tables (R1 to R21) and test plan.
 - Bit-exact reference model, its self-tests and the generated bench cases.
-- RTL of every unit at full size (16 lanes), frozen, and the top-level
-  testbench, whose eleven runs agree with the model at 100%, with coverage
-  and mutants passing in CI.
+- RTL of every unit at full size (16 lanes) and the top-level testbench,
+  whose eleven runs agree with the model at 100%, with coverage and mutants
+  passing in CI.
 - Constraints for the `func` and `shift` modes; flow from synthesis through
   scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
-  repair, a scripted two-pass incremental ECO, fill and GDS, with hand-off
-  views built by `make views`: GDS, LEF abstract, scan-inserted netlist,
-  SPEF per corner, SDC per mode (`func`, `shift`), pin order, and Liberty
-  timing models at slow, typical and fast, each from a session with only
-  its corner loaded, with their clock insertion delays. The LEF, the Liberty
-  files and the pin order are committed in [views/](views/README.md), and
-  `make views-check` holds the models to the block's own port timing. Their
-  use at the top is in [doc/integration.rst](doc/integration.rst).
-- DRC, LVS, antenna, clocks, IR drop, power, equivalence, gate-level
-  simulation, crossings and goals pass in sign-off.
+  repair, four incremental ECO passes (three functional, one shift) and a
+  fix stage, fill and GDS. Both modes are timed and repaired from the tree
+  on.
+- Setup at every corner, electrical limits (the SRAMs' own among them),
+  clocks, DRC, LVS, antennas, IR drop, power, equivalence, gate-level
+  simulation and crossings pass in sign-off.
 
 Open:
 
-- Setup at the slow corner: -0.386 ns on three requantizer `net_word` bits
-  (the barrel shift and saturation) and one `bist_dout` bit; the typical and
-  fast corners are met.
-- Hold in the shift mode at the fast corner: one scan input, `scan_in[0]`
-  into `g_link[0].u_intake.port_word[18]`, by 0.005 ns.
-- Electrical: six hit-bank SRAM data pins over the SRAM's own slew limit
-  (0.91 ns against 0.60 ns at the slow corner), and one weight-SRAM data
-  output at 64.98 fF against 64 fF.
-- The `clk` tree has 1.3 ns of skew at the slow corner, mostly SRAM clock
-  pins ahead of the registers; sign-off's clocks check passes.
-- The specification's locked planned size is 62,000 cells, twice the
-  requirements' estimate of about 31,000.
+- Hold: -0.010 ns at the slow corner (scan input of
+  `u_bist_mux.g_sram[5].g_wide.din[25]`) and -0.003 ns at the fast corner
+  (`u_bist_mux.g_sram[5].g_wide.din[60]/D`), in both modes. The last ECO
+  pass routed the clock copies of these registers again round weight
+  SRAM 1's west end, about 1 ns later. The fix is in
+  [runs/route-4.rst](runs/route-4.rst): keep clock nets out of the
+  neighbour reroute, and run the fix stage a second round.
+- The views check: the timing models read BIST input setup 0.259 ns better
+  than the block at the slow corner, against a tolerance of 0.257 ns.
+- Release 1.0 (clean rebuild and `signoff run --release`) was not run.
+
+## Hand-off views
+
+Every view is built from the final database by `make views` (the GDS by
+`make finish`), under `build/susak_cls/views/`, and described in the
+integration notes, [doc/integration.rst](doc/integration.rst).
+
+| view | file | committed |
+|---|---|---|
+| GDS | `build/susak_cls/final/susak_cls.gds` | no |
+| LEF abstract | `susak_cls.lef` | [views/](views/README.md) |
+| scan-inserted netlist | `susak_cls.v` | no |
+| SPEF, slow, typical, fast | `susak_cls_CORNER.spef` | no |
+| SDC, func and shift | `susak_cls_MODE.sdc` | no |
+| Liberty, slow, typical, fast (one session a corner, no driving cell) | `susak_cls_CORNER.lib` | [views/](views/README.md) |
+| clock insertion per corner | `susak_cls_CORNER.insertion` | [views/](views/README.md) |
+| pin order | `susak_cls.pins` | [views/](views/README.md) |
+
+The committed views are those of signoff-4, and sign-off's rebuilt check
+holds them to a fresh `make views`. `make views-check` times a small test top
+on the Liberty (OpenSTA) and on the LEF and Liberty (OpenROAD) and compares
+its port budgets with the block's own.
 
 ## Use
 
@@ -118,11 +141,12 @@ floorplan targets.
 
 Other targets: `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
 `route`, `eco`, `finish`, `views` and `congestion` (one database per stage
-under `build/susak_cls/`), `make signoff` for every stage and the whole
-sign-off run (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`), `make
-scan-sim` and `make xcheck` for the project's own simulations, and `make
-bench` for the bench alone. A rebuild from a clean checkout to the end of
-`make signoff` takes about two hours on eight threads.
+under `build/susak_cls/`), `make signoff` for every stage, the project's own
+checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes
+`runs/signoff.csv`), `make scan-sim`, `make xcheck` and `make views-check`
+for the project's own checks, and `make bench` for the bench alone. A
+rebuild from a clean checkout to the end of `make signoff` takes about three
+hours on eight threads.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
