@@ -124,6 +124,7 @@ set eco_modes {func func func shift}
 set eco_setup_margin 0.05
 set eco_hold_margin 0.08
 set hold_fix_margin 0.03
+set hold_fix_rounds 2
 set hold_fix_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
 set hold_fix_setup_reserve {0.6 1.2}       ;# slow corner, about twice each cell's delay
 set sram_input_slew 0.40                   ;# slow corner, two thirds of the SRAM's own limit

@@ -31,152 +31,159 @@ foreach corner $corners {
   read_spef -corner $corner $source/${design}_$corner.spef
 }
 
-# HOLD MISSES
-# Each register or SRAM input under the hold margin at either corner gets a delay cell in front of it, if its
-# setup slack can pay for the cell: the short cell (0.3 ns at the slow corner, 0.13 at the fast) for a miss of up
-# to 0.2 ns, else the long one (0.7 and 0.3 ns). Ports are left to the report.
-# The path ends are read out before any other timing query, which would free them.
-set hold_ends {}
-foreach corner $corners {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
-      -group_path_count 2000 -endpoint_path_count 1] {
-    lappend hold_ends [get_property $path endpoint] [get_property $path slack]
+# ROUNDS
+# Each round works on the previous round's extraction, since its own route moves a few endpoints again.
+for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
+  # HOLD MISSES
+  # Each register or SRAM input under the hold margin at either corner gets a delay cell in front of it, if its
+  # setup slack can pay for the cell: the short cell (0.3 ns at the slow corner, 0.13 at the fast) for a miss of up
+  # to 0.2 ns, else the long one (0.7 and 0.3 ns). Ports are left to the report.
+  # The path ends are read out before any other timing query, which would free them.
+  set hold_ends {}
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_fix_margin \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      lappend hold_ends [get_property $path endpoint] [get_property $path slack]
+    }
   }
-}
-set hold_pins {}
-foreach {pin slack} $hold_ends {
-  set name [get_full_name $pin]
-  if {![llength [get_cells -quiet -of_objects $pin]]} {
-    continue
+  set hold_pins {}
+  foreach {pin slack} $hold_ends {
+    set name [get_full_name $pin]
+    if {![llength [get_cells -quiet -of_objects $pin]]} {
+      continue
+    }
+    if {[dict exists $hold_pins $name]} {
+      set slack [expr {min($slack, [lindex [dict get $hold_pins $name] 1])}]
+    }
+    dict set hold_pins $name [list $pin $slack]
   }
-  if {[dict exists $hold_pins $name]} {
-    set slack [expr {min($slack, [lindex [dict get $hold_pins $name] 1])}]
+  dict for {name entry} $hold_pins {
+    dict lappend hold_pins $name [get_property [lindex $entry 0] slack_max]
   }
-  dict set hold_pins $name [list $pin $slack]
-}
-dict for {name entry} $hold_pins {
-  dict lappend hold_pins $name [get_property [lindex $entry 0] slack_max]
-}
 
-set before {}
-set places {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach term [$net getITerms] {
-    lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  set before {}
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
   }
-  return [lsort $pins]
-}
-set net_pins_before {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set net_pins_before [$net getName] [net_pins $net]
+  proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+      lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $pins]
   }
-}
+  set net_pins_before {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set net_pins_before [$net getName] [net_pins $net]
+    }
+  }
 
-global_route -start_incremental
-remove_fillers
+  global_route -start_incremental
+  remove_fillers
 
-# SRAM PINS
-repair_sram_pins fix
+  # SRAM PINS
+  repair_sram_pins fix$round
 
-# DELAY CELLS
-set inserted 0
-set skipped 0
-dict for {name entry} $hold_pins {
-  lassign $entry pin hold setup
-  set delay_cell [lindex $hold_fix_cells [expr {$hold < -0.2}]]
-  set reserve [lindex $hold_fix_setup_reserve [expr {$hold < -0.2}]]
-  if {$setup < $reserve} {
-    puts [format "eco fix: %s keeps %.3f ns of hold, since its setup slack is %.3f ns" $name $hold $setup]
-    incr skipped
-    continue
+  # DELAY CELLS
+  set inserted 0
+  set skipped 0
+  dict for {name entry} $hold_pins {
+    lassign $entry pin hold setup
+    set delay_cell [lindex $hold_fix_cells [expr {$hold < -0.2}]]
+    set reserve [lindex $hold_fix_setup_reserve [expr {$hold < -0.2}]]
+    if {$setup < $reserve} {
+      puts [format "eco fix: %s keeps %.3f ns of hold, since its setup slack is %.3f ns" $name $hold $setup]
+      incr skipped
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set cell hold_fix_${round}_[incr inserted]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
+    puts [format "eco fix: %s had %.3f ns of hold and %.3f ns of setup, now behind %s (%s)" $name $hold $setup $cell \
+      $delay_cell]
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  lassign [$inst getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  set cell hold_fix_[incr inserted]
-  insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [expr {$x / double($dbu)}] \
-    [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
-  puts [format "eco fix: %s had %.3f ns of hold and %.3f ns of setup, now behind %s (%s)" $name $hold $setup $cell \
-    $delay_cell]
-}
-puts "eco fix: $inserted delay cells inserted, $skipped misses left"
+  puts "eco fix: round $round, $inserted delay cells inserted, $skipped misses left"
 
-# PLACEMENT
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
+  # PLACEMENT
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
   }
-}
-check_placement -verbose
+  check_placement -verbose
 
-# ROUTE
-# Only the nets whose pins changed or whose cells moved are routed again. Clock nets and every other net keep
-# their wiring.
-set dirty {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock] || [string match FILLER* $name]} {
-    continue
-  }
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
-      || [dict get $places $name] ne [$inst getLocation]} {
-    foreach term [$inst getITerms] {
-      set net [$term getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set dirty [$net getName] $net
+  # ROUTE
+  # Only the nets whose pins changed or whose cells moved are routed again. Clock nets and every other net keep
+  # their wiring.
+  set dirty {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [string match FILLER* $name]} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName] \
+        || [dict get $places $name] ne [$inst getLocation]} {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set dirty [$net getName] $net
+        }
       }
     }
   }
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && (![dict exists $net_pins_before [$net getName]] \
-      || [dict get $net_pins_before [$net getName]] ne [net_pins $net])} {
-    dict set dirty [$net getName] $net
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $net_pins_before [$net getName]] \
+        || [dict get $net_pins_before [$net getName]] ne [net_pins $net])} {
+      dict set dirty [$net getName] $net
+    }
   }
-}
-foreach net [dict values $dirty] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach net [dict values $dirty] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
-}
-puts "eco fix: [dict size $dirty] nets routed again"
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-filler_placement $fill_cells
-global_connect
-file delete $out/drc.rpt
-detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 4} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+  puts "eco fix: [dict size $dirty] nets routed again"
+  global_route -end_incremental -congestion_report_file $out/congestion.rpt
   filler_placement $fill_cells
   global_connect
+  file delete $out/drc.rpt
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-}
-global_connect
+  for {set antenna_round 0} {[check_antennas -report_file $out/antenna.rpt] && $antenna_round < 4} {incr antenna_round} {
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+  }
+  global_connect
 
-set markers 0
-if {[file exists $out/drc.rpt]} {
-  set handle [open $out/drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+  set markers 0
+  if {[file exists $out/drc.rpt]} {
+    set handle [open $out/drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  set antennas [check_antennas -report_file $out/antenna.rpt]
+  puts "eco fix: $markers router markers, $antennas nets with antenna violations"
+  if {$markers || $antennas} {
+    write_db $out/eco_failed.odb
+    error "the ECO route left $markers markers and $antennas antenna violations"
+  }
+  write_db $out/eco.odb
+  write_corner_spefs $out $corners
+  foreach corner $corners {
+    read_spef -corner $corner $out/${design}_$corner.spef
+  }
 }
-set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "eco fix: $markers router markers, $antennas nets with antenna violations"
-if {$markers || $antennas} {
-  write_db $out/eco_failed.odb
-  error "the ECO route left $markers markers and $antennas antenna violations"
-}
-write_db $out/eco.odb
-write_corner_spefs $out $corners
