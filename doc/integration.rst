@@ -9,14 +9,18 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-The committed views, the clock insertion delays and the IR drop below come
-from sign-off run 4 (run record signoff-4) and from ``make views`` on that
-run's final database. Other figures still name sign-off run 3, whose
+The committed views come from sign-off run 5 (run record signoff-5), which
+passed every check of the sign-off command. The clock insertion delays and
+the IR drop below come from sign-off run 4 and ``make views`` on its
+database, which differs from run 5's by two delay cells (the insertion
+delays agree to 0.1 ps, and run 5 gave the same IR drop). Other figures still name sign-off run 3, whose
 database had the RTL before the BIST read stage and the requantizer's result
-stage were added, and are marked so. The block is not signed off yet: sign-off
-run 4 missed hold by 0.010 ns at the slow corner and 0.003 ns at the fast
-corner, one BIST data register of weight SRAM 1 each, and the open items are
-listed with the project's status.
+stage were added, and are marked so. The project's own views check still fails on
+two figures: on run 5's views, setup at the BIST inputs at the slow corner
+reads 1.354 ns on the timing model against the block's 1.094 ns, 0.260 ns
+optimistic, because the models leave out the block's 5% derates. The top
+should keep that much margin at the BIST inputs. Release 1.0 has not been
+made.
 
 Hand-off views
 --------------

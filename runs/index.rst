@@ -202,6 +202,29 @@ fast.
      - (flow report)
      - (flow report)
 
+   * - eco-5 (:doc:`signoff-5`)
+     - 0f3127f
+     - the fix stage's second round on eco-4
+     - +0.018
+     - 0
+     - +0.031 (slow +0.053)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 799,320 (sign-off)
+     - +0.643, +4.866
+     - +1.632, +5.196
+   * - signoff-5 (:doc:`signoff-5`)
+     - 0f3127f
+     - whole sign-off run on eco-5, recorded
+     - +0.018
+     - 0
+     - +0.010 (slow +0.053)
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177
+     - (flow report)
+     - (flow report)
+
 Other records:
 
 - :doc:`sizing`: the lane count and the first synthesis.
@@ -210,5 +233,6 @@ Other records:
 - :doc:`signoff-2`: the first complete sign-off run, with worst paths, DRC, LVS, IR drop and power.
 - :doc:`signoff-3`: the recorded sign-off run on the layout of eco-3.
 - :doc:`route-4`: the causes of the signoff-3 misses, the closure changes and the runs that tested them.
-- :doc:`signoff-4`: the recorded sign-off run on the final layout (figures in ``signoff.csv``).
-- ``route.png`` and ``congestion.png``: the routed layout of eco-4 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`signoff-4`: the sign-off run on the layout of eco-4, with four hold items of 3 to 10 ps.
+- :doc:`signoff-5`: the fix stage's second round and the recorded sign-off run on the final layout (figures in ``signoff.csv``).
+- ``route.png`` and ``congestion.png``: the routed layout of eco-5 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

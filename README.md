@@ -29,46 +29,47 @@ requantizer, a BIST read stage, no storage for the window row that no layer
 reads), with the review in [doc/design_review.rst](doc/design_review.rst)
 (R16 to R21).
 
-Figures below come from sign-off run signoff-4 on commit e61ec48 (flow and
-RTL of that commit, eco-4 database), unless another run is named. Records
+Figures below come from sign-off run signoff-5 on commit eaa2323 (flow and
+RTL of that commit, eco-5 database), unless another run is named. Records
 are in [runs/](runs/index.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-4 (bench, goals) |
-| bench agreement with the model | 100% | 100% in all 11 runs | signoff-4 (bench) |
-| coverage, lines and branches | 90% | passes, no exclusion | signoff-4 (coverage), CI |
-| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-4 (mutants), CI |
-| cells | about 31,000 (estimate); the locked plan of 62,000 is a ceiling | 34,735 (sign-off's synthesis count, `synth_cells`); 27,525 in sign-off's size check | signoff-4 (size) |
-| outline | 56%, 1.2:1, frozen | die 1546.56 x 1296.54 um, goal met | signoff-4 (goals) |
-| clk period, slow corner | 7.27 ns | setup +0.017 ns | signoff-4 |
-| clk period, typical and fast | 7.27 ns | setup +1.446 and +2.220 ns | signoff-4 |
-| hold, every corner and mode | 0 ns | typical met; slow -0.010 ns and fast -0.003 ns, one endpoint each, in func and shift | signoff-4 |
-| stall and weight-broadcast endpoints | met | +0.642 / +1.632 ns slow, +4.866 / +5.196 ns fast | eco-4 (flow report) |
-| clocks: port registers near the mean, clock-pin slew | 500 ps, 150 ps | 183 ps, 103 ps | signoff-4 (clocks) |
-| slew, capacitance, fanout | Liberty's and the SRAMs' limits | passes, 19 of 19 | signoff-4 (electrical) |
-| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-4 (`make scan-sim`) |
-| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-4 |
-| timing views against the block | the block's port budgets | 66 of 68 figures within tolerance; BIST input setup 0.259 ns optimistic at the slow corner (tolerance 0.257 ns) | signoff-4 (`make views-check`) |
-| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-4 (routing, antenna) |
-| DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | signoff-4 (drc, lvs) |
-| static IR drop | 3% per rail | VDD 0.148%, VSS 0.134% | signoff-4 (ir) |
-| power, bench workload, typical | | 19.61 mW | signoff-4 (power) |
-| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-4 (equiv, rtl, gatesim) |
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-5 (bench, goals) |
+| bench agreement with the model | 100% | 100% in all 11 runs | signoff-5 (bench) |
+| coverage, lines and branches | 90% | passes, no exclusion | signoff-5 (coverage), CI |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-5 (mutants), CI |
+| cells | about 31,000 (estimate); the locked plan of 62,000 is a ceiling | 34,735 (sign-off's synthesis count, `synth_cells`); 27,525 in sign-off's size check | signoff-5 (size) |
+| outline | 56%, 1.2:1, frozen | die 1546.56 x 1296.54 um, goal met | signoff-5 (goals) |
+| clk period, slow corner | 7.27 ns | setup +0.018 ns | signoff-5 |
+| clk period, typical and fast | 7.27 ns | setup +1.446 and +2.220 ns | signoff-5 |
+| hold, every corner and mode | 0 ns | met, worst +0.010 ns (fast corner), +0.053 ns at the slow corner | signoff-5 |
+| stall and weight-broadcast endpoints | met | +0.643 / +1.632 ns slow, +4.866 / +5.196 ns fast | eco-5 (flow report) |
+| clocks: port registers near the mean, clock-pin slew | 500 ps, 150 ps | 183 ps, 103 ps | signoff-5 (clocks) |
+| slew, capacitance, fanout | Liberty's and the SRAMs' limits | passes, 19 of 19 | signoff-5 (electrical) |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-5 (`make scan-sim`) |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-5 |
+| timing views against the block | the block's port budgets | 66 of 68 figures within tolerance; BIST input setup 0.260 ns optimistic at the slow corner (tolerance 0.257 ns) | signoff-5 (`make views-check`) |
+| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-5 (routing, antenna) |
+| DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | signoff-5 (drc, lvs) |
+| static IR drop | 3% per rail | VDD 0.148%, VSS 0.134% | signoff-5 (ir) |
+| power, bench workload, typical | | 19.61 mW | signoff-5 (power) |
+| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-5 (equiv, rtl, gatesim) |
 
-The sign-off figures of signoff-4 are recorded in `runs/signoff.csv`.
+The sign-off figures of signoff-5 are recorded in `runs/signoff.csv`.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The whole
-sign-off run signoff-4 passed every check but slack: four hold items, one
-endpoint each, by 0.003 to 0.010 ns, all at the BIST data registers of
-weight SRAM 1 (the SRAM pin electrical misses and the setup misses of
-signoff-3 are gone). Its verdict was SIGNOFF FAIL because the two fast-corner
-items were not yet on the pending list; with them listed, `signoff run
---only slack` gives OPEN. The misses stand in [signoff/pending](signoff/pending)
-with their figures, together with the views check. The release run (a clean
-rebuild, then `signoff run --release`) was not run.
+The sign-off command gives SIGNOFF PASS on the routed GDS (signoff-5, commit
+eaa2323): every check passes, slack, electrical, clocks, DRC and LVS among
+them. One of the project's own checks fails, so the design is not yet signed
+off as a whole: the views check finds the timing models 0.260 ns optimistic
+at the BIST inputs' setup at the slow corner, against its tolerance of
+0.257 ns (the models leave out the block's 5% derates). It stands in
+[signoff/pending](signoff/pending). Release 1.0 has not been made: the
+release run (a clean rebuild, then `signoff run --release`) was not run, and
+the stages up to ECO pass 4 of signoff-5's database were not rebuilt from a
+clean build folder on its commit.
 
 Closed:
 
@@ -80,24 +81,20 @@ Closed:
 - Constraints for the `func` and `shift` modes; flow from synthesis through
   scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
   repair, four incremental ECO passes (three functional, one shift) and a
-  fix stage, fill and GDS. Both modes are timed and repaired from the tree
-  on.
-- Setup at every corner, electrical limits (the SRAMs' own among them),
-  clocks, DRC, LVS, antennas, IR drop, power, equivalence, gate-level
-  simulation and crossings pass in sign-off.
+  fix stage of two rounds, fill and GDS. Both modes are timed and repaired
+  from the tree on.
+- Every check of the sign-off command, on signoff-5.
 
 Open:
 
-- Hold: -0.010 ns at the slow corner (scan input of
-  `u_bist_mux.g_sram[5].g_wide.din[25]`) and -0.003 ns at the fast corner
-  (`u_bist_mux.g_sram[5].g_wide.din[60]/D`), in both modes. The last ECO
-  pass routed the clock copies of these registers again round weight
-  SRAM 1's west end, about 1 ns later. The fix is in
-  [runs/route-4.rst](runs/route-4.rst): keep clock nets out of the
-  neighbour reroute, and run the fix stage a second round.
-- The views check: the timing models read BIST input setup 0.259 ns better
-  than the block at the slow corner, against a tolerance of 0.257 ns.
-- Release 1.0 (clean rebuild and `signoff run --release`) was not run.
+- The views check (above).
+- Release 1.0: a clean rebuild on one commit, `make signoff`, and `signoff
+  run --release`.
+- The ECO's incremental route also routes the clock nets of neighbouring
+  cells again. In pass 4 of route-4 that moved the clock copies of weight
+  SRAM 1's BIST registers round the SRAM's west end, about 1 ns later,
+  which the fix stage then mended with delay cells
+  ([runs/route-4.rst](runs/route-4.rst)).
 
 ## Hand-off views
 
@@ -116,7 +113,7 @@ integration notes, [doc/integration.rst](doc/integration.rst).
 | clock insertion per corner | `susak_cls_CORNER.insertion` | [views/](views/README.md) |
 | pin order | `susak_cls.pins` | [views/](views/README.md) |
 
-The committed views are those of signoff-4, and sign-off's rebuilt check
+The committed views are those of signoff-5, and sign-off's rebuilt check
 holds them to a fresh `make views`. `make views-check` times a small test top
 on the Liberty (OpenSTA) and on the LEF and Liberty (OpenROAD) and compares
 its port budgets with the block's own.
