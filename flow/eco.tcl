@@ -205,9 +205,11 @@ check_placement -verbose
 puts "eco $pass: $changed cells added or resized"
 
 # ROUTE
-# Only the nets of new, resized or moved cells, and of the cells beside them in their rows, are routed again;
-# every other net keeps the wiring that the repair was judged on. A whole new route moved long nets far enough
-# to undo the repair (run signoff-2).
+# Only the nets of new, resized or moved cells, and the signal nets of the cells beside them in their rows, are
+# routed again; every other net keeps the wiring that the repair was judged on. A whole new route moved long nets
+# far enough to undo the repair (run signoff-2). A neighbour's clock net keeps its wiring unless its own pins
+# changed: routed again, the clock copies of weight SRAM 1's BIST registers went round the SRAM and came 1 ns
+# later (run route-4).
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -242,7 +244,7 @@ foreach inst $touched {
       }
       foreach term [$other getITerms] {
         set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
           dict set dirty [$net getName] $net
         }
       }
