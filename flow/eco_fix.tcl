@@ -6,6 +6,11 @@ set_thread_count $threads
 # its own new nets without parasitics (EST-0027), and every incremental route of the passes moved untouched
 # endpoints by up to 0.15 ns, so each pass left misses that it had counted as mended (route-4). Here the list is
 # taken from the extraction before anything changes, and only the nets that change are routed again.
+# A setup miss under this margin at the slow corner gets a buffer where its worst path drives a long net through a
+# weak stage (below). The margin is the hold stage's; nets that span more than the length below count as long.
+set setup_fix_margin 0.03
+set setup_fix_span_um 100
+set setup_fix_cell sg13g2_buf_4
 set source $::env(BUILD_DIR)/eco/pass[llength $eco_modes]
 set out $::env(BUILD_DIR)/eco
 file mkdir $out
@@ -45,6 +50,16 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
         -group_path_count 2000 -endpoint_path_count 1] {
       lappend hold_ends [get_property $path endpoint] [get_property $path slack]
     }
+  }
+  # Setup misses at the slow corner, each with the pins and arrivals of its worst path.
+  set setup_ends {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_fix_margin \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set points {}
+    foreach point [get_property $path points] {
+      lappend points [get_property $point pin] [get_property $point arrival]
+    }
+    lappend setup_ends [get_full_name [get_property $path endpoint]] [get_property $path slack] $points
   }
   set hold_pins {}
   foreach {pin slack} $hold_ends {
@@ -86,6 +101,72 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
 
   # SRAM PINS
   repair_sram_pins fix$round
+
+  # SETUP MISSES
+  # On the worst path to each setup miss, the cell (not an SRAM) with the longest delay from its input to its output.
+  # Where that output drives a net that spans more than setup_fix_span_um, a buffer at the driver takes the net's
+  # loads, so that the weak stage drives only the buffer's input. In the rebuild of run release-1, ECO pass 3 left
+  # an sg13g2_o21ai_1, the only size of that cell, driving 121 fF over 255 um to u_mac_sequencer.launch[1] with a
+  # 1.8 ns edge (-0.003 ns). Other misses are left to the report.
+  set buffered 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach {name slack points} $setup_ends {
+    set worst_delay 0.0
+    set worst_pin ""
+    set previous ""
+    foreach {pin arrival} $points {
+      set term [sta::sta_to_db_pin $pin]
+      if {$previous ne "" && $term ne "NULL" && [$term isOutputSignal]} {
+        lassign $previous previous_term previous_arrival
+        set inst [$term getInst]
+        if {$previous_term ne "NULL" && [$previous_term getInst] eq $inst && ![[$inst getMaster] isBlock] \
+            && $arrival - $previous_arrival > $worst_delay} {
+          set worst_delay [expr {$arrival - $previous_arrival}]
+          set worst_pin $pin
+        }
+      }
+      set previous [list $term $arrival]
+    }
+    if {$worst_pin eq ""} {
+      puts [format "eco fix: %s keeps %.3f ns of setup: no stage found on its worst path" $name $slack]
+      continue
+    }
+    set driver [sta::sta_to_db_pin $worst_pin]
+    set net [$driver getNet]
+    set box [[$driver getInst] getBBox]
+    set x_min [$box xMin]
+    set y_min [$box yMin]
+    set x_max [$box xMax]
+    set y_max [$box yMax]
+    foreach term [$net getITerms] {
+      set near [[$term getInst] getBBox]
+      set x_min [expr {min($x_min, [$near xMin])}]
+      set y_min [expr {min($y_min, [$near yMin])}]
+      set x_max [expr {max($x_max, [$near xMax])}]
+      set y_max [expr {max($y_max, [$near yMax])}]
+    }
+    set loads {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $worst_pin]] {
+      if {[get_property $load direction] eq "input"} {
+        lappend loads $load
+      }
+    }
+    set span [expr {double($x_max - $x_min + $y_max - $y_min) / $dbu}]
+    set master [[[$driver getInst] getMaster] getName]
+    set worst_name [get_full_name $worst_pin]
+    if {$span <= $setup_fix_span_um || [llength [$net getBTerms]]} {
+      puts [format "eco fix: %s keeps %.3f ns of setup: its slowest stage %s (%s, %.3f ns) drives a net of %.0f um" \
+        $name $slack $worst_name $master $worst_delay $span]
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set cell setup_fix_${round}_[incr buffered]
+    insert_buffer -buffer_cell $setup_fix_cell -load_pins $loads -location [list [expr {$x / double($dbu)}] \
+      [expr {$y / double($dbu)}]] -buffer_name $cell -net_name ${cell}_net
+    puts [format "eco fix: %s had %.3f ns of setup; its slowest stage %s (%s) took %.3f ns into a net of %.0f um,\
+      whose %d loads %s now drives" $name $slack $worst_name $master $worst_delay $span [llength $loads] $cell]
+  }
+  puts "eco fix: round $round, $buffered buffers inserted for setup"
 
   # DELAY CELLS
   set inserted 0
