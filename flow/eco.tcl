@@ -110,7 +110,8 @@ puts "eco $pass: $idle idle tree buffers removed"
 # CLOCK LEAVES
 # A tree buffer whose routed net gives its clock pins a slow edge (over 0.18 ns at the slow corner, which puts
 # the typical corner near sign-off's 150 ps) takes the next larger size. One that is already the largest keeps
-# its nearer loads, and a copy of it, placed among the farther half, drives those.
+# its nearer loads, and a copy of it, placed among the farther half and driven from the same tree buffer, drives
+# those.
 set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set copies 0
 proc clock_loads {net} {
@@ -126,6 +127,20 @@ proc split_far_loads {net driver} {
   set parent [[$driver findITerm A] getNet]
   if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
     puts "eco $::pass: warning: [$net getName] not split, since [$parent getName] has no room for another buffer"
+    return
+  }
+  # The copy loads the parent net, so that net must be driven by a tree buffer, which the next pass can size up.
+  # A clock gate (sg13g2_slgcp_1) or the clock port can't be: in the rebuild of run release-1, pass 3 and pass 4
+  # put two copies on the output of weight SRAM 1's BIST clock gate, whose edge went from 0.28 to 1.26 ns at the
+  # slow corner and its registers' clock 0.97 ns later.
+  set parent_driver ""
+  foreach term [$parent getITerms] {
+    if {[$term isOutputSignal]} {
+      set parent_driver [$term getInst]
+    }
+  }
+  if {$parent_driver eq "" || ![string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
+    puts "eco $::pass: warning: [$net getName] not split, since [$parent getName] is not driven by a tree buffer"
     return
   }
   lassign [$driver getLocation] dx dy
