@@ -9,18 +9,16 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-The committed views come from sign-off run 5 (run record signoff-5), which
-passed every check of the sign-off command. The clock insertion delays and
-the IR drop below come from sign-off run 4 and ``make views`` on its
-database, which differs from run 5's by two delay cells (the insertion
-delays agree to 0.1 ps, and run 5 gave the same IR drop). Other figures still name sign-off run 3, whose
-database had the RTL before the BIST read stage and the requantizer's result
-stage were added, and are marked so. The project's own views check still fails on
-two figures: on run 5's views, setup at the BIST inputs at the slow corner
-reads 1.354 ns on the timing model against the block's 1.094 ns, 0.260 ns
-optimistic, because the models leave out the block's 5% derates. The top
-should keep that much margin at the BIST inputs. Release 1.0 has not been
-made.
+The committed views are those of release 1.0 (run records route-5 and
+release-1), written by ``make views`` from its final database; the clock
+insertion delays, IR drop and power below come from that release. Other
+figures still name sign-off run 3, whose database had the RTL before the
+BIST read stage and the requantizer's result stage were added, and are
+marked so. The project's own views check passes on the release's views, but
+with 0.6 ps to spare on one figure: setup at the BIST inputs at the slow
+corner reads 0.2597 ns better on the timing model than in the block, against
+a tolerance of 0.2603 ns, because the models leave out the block's 5%
+derates. The top should keep that much margin at the BIST inputs.
 
 Hand-off views
 --------------
@@ -110,12 +108,12 @@ macro grid, with no TopMetal1 of the top's own over the block. TopMetal2 is
 left entirely to the top.
 
 Static IR drop is limited to 3% per rail over the whole chip, and the drops
-of the two levels add. In sign-off run 4 the block's own drop was 0.148% on
-VDD (1.77 mV) and 0.134% on VSS (1.60 mV), with ideal supplies on its
-TopMetal1 straps. The top's grid may therefore drop at most 2.852% on VDD
-and 2.866% on VSS from its bumps to the straps of each instance. The block
-drew 19.61 mW on the bench workload at the typical corner in the same run,
-so four instances draw about 78 mW.
+of the two levels add. In the sign-off run of release 1.0 the block's own
+drop was 0.148% on VDD (1.77 mV) and 0.133% on VSS (1.60 mV), with ideal
+supplies on its TopMetal1 straps. The top's grid may therefore drop at most
+2.852% on VDD and 2.867% on VSS from its bumps to the straps of each
+instance. The block drew 19.62 mW on the bench workload at the typical
+corner in the same run, so four instances draw about 78 mW.
 
 Clocks
 ------
@@ -131,28 +129,27 @@ The port budgets count from the clock edge at the block's reference register
 tree must therefore deliver each clock to the macro pin one insertion delay
 ahead of its own registers that talk to the block. Insertion delays are from
 an ideal edge at the pin, early and late with the 5% derates, from ``make
-views`` on sign-off run 4's database:
+views`` on the database of release 1.0 (the committed ``.insertion`` files):
 
 =========  =======  ==================  ==================
 clock      corner   reference (ns)      register mean (ns)
 =========  =======  ==================  ==================
-clk        slow     2.235 to 2.470      2.328
-clk        typical  1.440 to 1.591      1.511
-clk        fast     1.009 to 1.116      1.055
-ring_clk   slow     0.942 to 1.041      1.005
-ring_clk   typical  0.631 to 0.697      0.670
-ring_clk   fast     0.448 to 0.495      0.478
+clk        slow     2.265 to 2.503      2.319
+clk        typical  1.441 to 1.593      1.507
+clk        fast     0.998 to 1.104      1.054
+ring_clk   slow     0.941 to 1.040      1.005
+ring_clk   typical  0.630 to 0.696      0.669
+ring_clk   fast     0.447 to 0.494      0.477
 =========  =======  ==================  ==================
 
 The timing models also carry the earliest and latest clock pin of the block
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The early end of
 ``clk`` is the SRAM clock pins, which are kept ahead of the registers on
-purpose (Susak-CLS specification, Clock tree). The late end is the BIST
-registers of weight SRAM 1, whose clock copies route round that SRAM's west
-end (4.12 ns at the slow corner with derates, flow report on sign-off run
-4's database). Sign-off run 4 held the port registers of ``clk`` within
-0.183 ns of the mean and those of ``ring_clk`` within 0.054 ns at the slow
-corner.
+purpose (Susak-CLS specification, Clock tree). On the database of release
+1.0 the registers of ``clk`` reach their clock 2.37 to 3.11 ns after the pin
+at the slow corner with derates, and its port registers 2.45 to 2.89 ns
+(flow report). Sign-off held the port registers of ``clk`` within 0.172 ns
+of the mean and those of ``ring_clk`` within 0.054 ns at the slow corner.
 
 A slower edge at the pin than an ideal one adds to these figures. With the
 edge of ``sg13g2_buf_4`` (0.23 ns at the slow corner) the reference register

@@ -481,9 +481,15 @@ least 0.5 ns of slack. ``flow/clock_report.tcl`` reports the registers, the
 port registers and each SRAM clock pin apart at every stage from the tree on.
 In sign-off run 4 the SRAM clock pins came 0.41 to 1.35 ns ahead of the
 register mean, and the read paths kept at least 1.22 ns, within that bound.
-Its registers spread over 1.75 ns at the slow corner, because the clock
-copies of weight SRAM 1's BIST registers route round that SRAM's west end
-(4.12 ns, against a mean of 2.70 ns), and the port registers over 0.38 ns.
+Its registers spread over 1.75 ns at the slow corner, because the ECO had
+put copies of a tree buffer on the output of weight SRAM 1's BIST clock
+gate, which then drove them with a slow edge (4.12 ns, against a mean of
+2.70 ns). The ECO no longer does that (run record route-5). On the database
+of release 1.0 (flow report, slow corner) the registers spread over 0.75 ns
+(2.37 to 3.11 ns, mean 2.69 ns), the port registers over 0.43 ns, the SRAM
+clock pins came 0.39 ns (weight SRAM 1) to 1.33 ns (hit bank 2) ahead of the
+register mean, and the read paths kept at least 1.22 ns (weight SRAM 0) and
+the paths into the SRAMs at least 1.26 ns, within the bound.
 
 Memories
 --------

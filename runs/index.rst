@@ -224,6 +224,61 @@ fast.
      - die 2,005,177
      - (flow report)
      - (flow report)
+   * - route-5 (:doc:`route-5`)
+     - 0f3127f
+     - clean rebuild from synthesis to route
+     - as route-4 (same routed database)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-6 (:doc:`route-5`)
+     - 0f3127f
+     - four ECO passes and the fix stage, commit 5c540a5
+     - -0.388 (second round's SPEF; +0.114 at sign-off)
+     - -7.418
+     - +0.030 (slow -0.067)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 799,670 (sign-off)
+     - +0.152, +4.860
+     - +1.301, +5.194
+   * - signoff-6 (:doc:`route-5`)
+     - 0f3127f
+     - whole sign-off run on eco-6, not recorded
+     - +0.114
+     - 0
+     - -0.003 (typical), 1 end
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177
+     - (flow report)
+     - (flow report)
+   * - eco-7 (:doc:`route-5`)
+     - 0f3127f
+     - four ECO passes and the fix stage, commit ed0f682
+     - +0.090
+     - 0
+     - +0.030 (slow +0.162)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - cell area 798,873 (sign-off)
+     - +0.599, +4.851
+     - +1.704, +5.195
+   * - release-1 (:doc:`release-1`)
+     - 0f3127f
+     - whole sign-off run on eco-7, recorded (commit 9ff5552)
+     - +0.090
+     - 0
+     - +0.019 (slow +0.162)
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177, 65.6%
+     - (flow report)
+     - (flow report)
 
 Other records:
 
@@ -235,4 +290,6 @@ Other records:
 - :doc:`route-4`: the causes of the signoff-3 misses, the closure changes and the runs that tested them.
 - :doc:`signoff-4`: the sign-off run on the layout of eco-4, with four hold items of 3 to 10 ps.
 - :doc:`signoff-5`: the fix stage's second round and the recorded sign-off run on the final layout (figures in ``signoff.csv``).
-- ``route.png`` and ``congestion.png``: the routed layout of eco-5 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`route-5`: the clean rebuild, the three flow causes it showed (a weak gate into a long net, tree-buffer copies on a clock gate, ``adjust_rc`` in one session) and the runs eco-6, signoff-6 and eco-7.
+- :doc:`release-1`: release 1.0, the recorded sign-off run and the release run on eco-7.
+- ``route.png`` and ``congestion.png``: the routed layout of eco-7 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

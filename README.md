@@ -29,47 +29,44 @@ requantizer, a BIST read stage, no storage for the window row that no layer
 reads), with the review in [doc/design_review.rst](doc/design_review.rst)
 (R16 to R21).
 
-Figures below come from sign-off run signoff-5 on commit eaa2323 (flow and
-RTL of that commit, eco-5 database), unless another run is named. Records
-are in [runs/](runs/index.rst).
+Release 1.0 is the final database of run eco-7, built from an empty build
+folder (run records [route-5](runs/route-5.rst) and
+[release-1](runs/release-1.rst)). Figures below come from its recorded
+sign-off run on commit 9ff5552 (flow and RTL of that commit; the figures
+are in `runs/signoff.csv` from commit b82527a), unless another run is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | signoff-5 (bench, goals) |
-| bench agreement with the model | 100% | 100% in all 11 runs | signoff-5 (bench) |
-| coverage, lines and branches | 90% | passes, no exclusion | signoff-5 (coverage), CI |
-| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | signoff-5 (mutants), CI |
-| cells | about 31,000 (estimate); the locked plan of 62,000 is a ceiling | 34,735 (sign-off's synthesis count, `synth_cells`); 27,525 in sign-off's size check | signoff-5 (size) |
-| outline | 56%, 1.2:1, frozen | die 1546.56 x 1296.54 um, goal met | signoff-5 (goals) |
-| clk period, slow corner | 7.27 ns | setup +0.018 ns | signoff-5 |
-| clk period, typical and fast | 7.27 ns | setup +1.446 and +2.220 ns | signoff-5 |
-| hold, every corner and mode | 0 ns | met, worst +0.010 ns (fast corner), +0.053 ns at the slow corner | signoff-5 |
-| stall and weight-broadcast endpoints | met | +0.643 / +1.632 ns slow, +4.866 / +5.196 ns fast | eco-5 (flow report) |
-| clocks: port registers near the mean, clock-pin slew | 500 ps, 150 ps | 183 ps, 103 ps | signoff-5 (clocks) |
-| slew, capacitance, fanout | Liberty's and the SRAMs' limits | passes, 19 of 19 | signoff-5 (electrical) |
-| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | signoff-5 (`make scan-sim`) |
-| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | signoff-5 |
-| timing views against the block | the block's port budgets | 66 of 68 figures within tolerance; BIST input setup 0.260 ns optimistic at the slow corner (tolerance 0.257 ns) | signoff-5 (`make views-check`) |
-| routing, antennas | no violation | 0 router markers, no antenna violation | signoff-5 (routing, antenna) |
-| DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | signoff-5 (drc, lvs) |
-| static IR drop | 3% per rail | VDD 0.148%, VSS 0.134% | signoff-5 (ir) |
-| power, bench workload, typical | | 19.61 mW | signoff-5 (power) |
-| equivalence, final netlist to synthesis and RTL | proved | passes | signoff-5 (equiv, rtl, gatesim) |
-
-The sign-off figures of signoff-5 are recorded in `runs/signoff.csv`.
+| window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | release-1 (bench, goals) |
+| bench agreement with the model | 100% | 100% in all 11 runs | release-1 (bench) |
+| coverage, lines and branches | 90% | 99.3% and 98.5%, no exclusion | release-1 (coverage), CI |
+| mutants caught | 26 of 30, 14 of 20 | passes, one equivalent survivor | release-1 (mutants), CI |
+| cells | about 31,000 (estimate); the locked plan of 62,000 is a ceiling | 34,735 (sign-off's synthesis count, `synth_cells`); 27,525 logic cells in sign-off's size check | release-1 (size) |
+| outline | 56%, 1.2:1, frozen | die 1546.56 x 1296.54 um, goal met; 65.6% of the core used | release-1 (goals) |
+| clk period, slow corner | 7.27 ns | setup +0.090 ns | release-1 |
+| clk period, typical and fast | 7.27 ns | setup +1.547 and +2.280 ns | release-1 |
+| hold, every corner and mode | 0 ns | met, worst +0.019 ns (fast corner), +0.162 ns at the slow corner | release-1 |
+| stall and weight-broadcast endpoints | met | +0.599 / +1.704 ns slow, +4.851 / +5.195 ns fast | eco-7 (flow report) |
+| clocks: port registers near the mean, clock-pin slew | 500 ps, 150 ps | 172 ps, 104 ps | release-1 (clocks) |
+| register clock skew, slow corner | (no limit) | 0.747 ns, port registers 0.431 ns | eco-7 (flow report) |
+| slew, capacitance, fanout | Liberty's and the SRAMs' limits | passes, 19 of 19 | release-1 (electrical) |
+| scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | release-1 (`make scan-sim`) |
+| no unknown control output after reset | | `make xcheck` passes on RTL and netlist | release-1 |
+| timing views against the block | the block's port budgets | 68 of 68 figures within tolerance; BIST input setup at the slow corner 0.2597 ns against 0.2603 ns | release-1 (`make views-check`) |
+| routing, antennas | no violation | 0 router markers, no antenna violation | release-1 (routing, antenna) |
+| DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | release-1 (drc, lvs) |
+| static IR drop | 3% per rail | VDD 0.148%, VSS 0.133% | release-1 (ir) |
+| power, bench workload, typical | | 19.62 mW | release-1 (power) |
+| equivalence, final netlist to synthesis and RTL | proved | passes | release-1 (equiv, rtl, gatesim) |
 
 ## Status
 
-The sign-off command gives SIGNOFF PASS on the routed GDS (signoff-5, commit
-eaa2323): every check passes, slack, electrical, clocks, DRC and LVS among
-them. One of the project's own checks fails, so the design is not yet signed
-off as a whole: the views check finds the timing models 0.260 ns optimistic
-at the BIST inputs' setup at the slow corner, against its tolerance of
-0.257 ns (the models leave out the block's 5% derates). It stands in
-[signoff/pending](signoff/pending). Release 1.0 has not been made: the
-release run (a clean rebuild, then `signoff run --release`) was not run, and
-the stages up to ECO pass 4 of signoff-5's database were not rebuilt from a
-clean build folder on its commit.
+Release 1.0 is signed off. Its release run, `signoff run
+signoff/susak_cls.toml --release` on commit b82527a, gave SIGNOFF PASS with
+31 checks passed and nothing open (frozen, levels and faults have nothing
+to judge), after `make signoff` on commit 9ff5552 gave SIGNOFF PASS with
+every project check passing and recorded its figures
+([runs/release-1.rst](runs/release-1.rst)). The pending list is empty.
 
 Closed:
 
@@ -81,20 +78,33 @@ Closed:
 - Constraints for the `func` and `shift` modes; flow from synthesis through
   scan stitching, clock trees, routing on Metal2 to Metal5 with antenna
   repair, four incremental ECO passes (three functional, one shift) and a
-  fix stage of two rounds, fill and GDS. Both modes are timed and repaired
-  from the tree on.
-- Every check of the sign-off command, on signoff-5.
+  fix stage of two rounds (a buffer for each last setup miss on a long net,
+  delay cells for the last hold misses), fill and GDS. Both modes are timed
+  and repaired from the tree on.
+- Every check of the sign-off command and every check of the project's own,
+  on the database of release 1.0; the pending list is empty.
+- Hand-off views and the integration notes.
 
-Open:
+Open, and known weaknesses:
 
-- The views check (above).
-- Release 1.0: a clean rebuild on one commit, `make signoff`, and `signoff
-  run --release`.
-- The ECO's incremental route also routes the clock nets of neighbouring
-  cells again. In pass 4 of route-4 that moved the clock copies of weight
-  SRAM 1's BIST registers round the SRAM's west end, about 1 ns later,
-  which the fix stage then mended with delay cells
-  ([runs/route-4.rst](runs/route-4.rst)).
+- Every flow stage that writes the slow and then the fast SPEF in one
+  session (route, each ECO pass, the fix stage) gives the flow a fast SPEF
+  at 0.786 of the extraction instead of 0.88, because `adjust_rc` scales by
+  its factor over the one before it ([runs/route-5.rst](runs/route-5.rst)).
+  The flow's fast-corner wires therefore read about 11% light; sign-off
+  extracts on its own and is not affected. The fix is in the flow settings,
+  which every stage reads, so it waits for the next whole rebuild.
+- The ECO passes' repair_timing times the nets it adds without parasitics
+  (OpenROAD's EST-0027), which is why each pass leaves misses that the next
+  one or the fix stage mends.
+- The timing models leave out the block's 5% derates. The views check
+  allows for that, and its BIST input setup figure passes with 0.6 ps to
+  spare.
+- Release 1.0 was built in two parts of one build folder: the stages up to
+  the route on commit e1f639e and the rest on ed0f682, whose difference
+  touches only the ECO stages ([runs/release-1.rst](runs/release-1.rst)).
+  A single `make signoff` from an empty folder on the release commit was not
+  run again after those fixes.
 
 ## Hand-off views
 
@@ -113,7 +123,7 @@ integration notes, [doc/integration.rst](doc/integration.rst).
 | clock insertion per corner | `susak_cls_CORNER.insertion` | [views/](views/README.md) |
 | pin order | `susak_cls.pins` | [views/](views/README.md) |
 
-The committed views are those of signoff-5, and sign-off's rebuilt check
+The committed views are those of release 1.0, and sign-off's rebuilt check
 holds them to a fresh `make views`. `make views-check` times a small test top
 on the Liberty (OpenSTA) and on the LEF and Liberty (OpenROAD) and compares
 its port budgets with the block's own.
@@ -143,7 +153,9 @@ checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`), `make scan-sim`, `make xcheck` and `make views-check`
 for the project's own checks, and `make bench` for the bench alone. A
 rebuild from a clean checkout to the end of `make signoff` takes about three
-hours on eight threads.
+hours on eight threads (run release-1: 56 minutes to the route, about 1 hour
+40 minutes for the ECO, finish and views beside other runs, 25 minutes for
+the checks).
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
