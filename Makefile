@@ -36,6 +36,7 @@ VIEW_CORNERS := slow typical fast
 VIEW_LIBS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_MODES := func shift
 VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
 .PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views views-check congestion \
@@ -52,7 +53,7 @@ cts: $(CTS_DB)
 route: $(ROUTE_DB)
 eco: $(ECO_DB)
 finish: $(FINAL_GDS)
-views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS)
+views: $(FINAL_GDS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_LEF)
 
 $(SYNTH_NETLIST): $(RTL_FILES) design.json flow/synth.tcl flow/abc.script $(FLOW_CONFIG)
 	mkdir -p $(@D)
@@ -138,12 +139,18 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTR
 	mkdir -p $(@D)
 	VIEW_CORNER=$* $(OPENROAD_RUN) -log $(@D)/$*.log flow/views.tcl
 
+# The pin antenna figures come from the kit's cell LEFs as the final database holds them.
+$(VIEW_LEF): $(VIEWS_DIR)/$(DESIGN)_typical.lib flow/lef_antenna.py
+	$(OPENROAD) -python -no_init -no_splash -exit flow/lef_antenna.py $(FINAL_DB) \
+	  $(VIEWS_DIR)/$(DESIGN)_abstract.lef $@
+
 $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	VIEW_CORNER=slow VIEW_MODE=$* $(OPENROAD_RUN) -log $(@D)/$*_sdc.log flow/views.tcl
 
 # Port budgets of a test top on the Liberty (sta) and on the LEF and Liberty (openroad), against the block's own
-# on the final database and SPEF. CHECKED_VIEWS_DIR can point at another set of views.
+# on the final database and SPEF, and the abstract's pin antenna figures against the kit's LEFs. CHECKED_VIEWS_DIR can point at
+# another set of views.
 STA ?= sta
 CHECKED_VIEWS_DIR ?= $(VIEWS_DIR)
 VIEWS_CHECK_DIR ?= $(BUILD_DIR)/views_check
@@ -158,8 +165,10 @@ views-check: views
 	  $(VIEWS_CHECK_ENV) $(OPENROAD_RUN) -log $(VIEWS_CHECK_DIR)/openroad_$$corner.log tests/views/top_openroad.tcl \
 	  || exit 1; \
 	done
-	tclsh tests/views/compare.tcl $(VIEWS_CHECK_DIR) $(CHECKED_VIEWS_DIR) > $(VIEWS_CHECK_DIR)/compare.rpt; status=$$?; \
-	  cat $(VIEWS_CHECK_DIR)/compare.rpt; exit $$status
+	BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(CHECKED_VIEWS_DIR) CHECK_DIR=$(VIEWS_CHECK_DIR) \
+	  $(OPENROAD_RUN) -log $(VIEWS_CHECK_DIR)/antenna.log tests/views/antenna.tcl; antenna=$$?; \
+	  tclsh tests/views/compare.tcl $(VIEWS_CHECK_DIR) $(CHECKED_VIEWS_DIR) > $(VIEWS_CHECK_DIR)/compare.rpt; status=$$?; \
+	  cat $(VIEWS_CHECK_DIR)/compare.rpt; [ $$antenna -eq 0 ] && exit $$status; exit 1
 
 # The project's own scan shift and reset simulations and the views check run ahead of the sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.

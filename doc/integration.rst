@@ -10,15 +10,11 @@ specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
 The committed views are those of release 1.0 (run records route-5 and
-release-1), written by ``make views`` from its final database; the clock
-insertion delays, IR drop and power below come from that release. Other
-figures still name sign-off run 3, whose database had the RTL before the
-BIST read stage and the requantizer's result stage were added, and are
-marked so. The project's own views check passes on the release's views, but
-with 0.6 ps to spare on one figure: setup at the BIST inputs at the slow
-corner reads 0.2597 ns better on the timing model than in the block, against
-a tolerance of 0.2603 ns, because the models leave out the block's 5%
-derates. The top should keep that much margin at the BIST inputs.
+release-1), written by ``make views`` from its final database, which is the
+database of run eco-7. Every figure in these notes comes from that
+database. The release's ``make signoff`` ran the scan shift simulation, the
+reset simulation, the views check and the sign-off command on it, and all of
+them passed.
 
 Hand-off views
 --------------
@@ -50,13 +46,14 @@ netlist and SPEF.
 Outline and pins
 ----------------
 
-The outline has been fixed since the RTL freeze. The die is
-1546.56 x 1296.54 um, with the origin at its lower left corner. The block's own cells keep 10.08 um from
-the east and west edges and 11.34 um from the north and south edges.
+The outline has been fixed since the RTL freeze. The die is 1546.56 x
+1296.54 um, with the origin at its lower left corner. The block's own cells
+keep 10.08 um from the east and west edges and 11.34 um from the north and
+south edges.
 
 Every signal pin is a 0.2 um wide, 1.0 um deep rectangle on the die edge.
-Positions are pin centres in um along the edge, from the pin order file
-(sign-off run 3).
+Positions are pin centres in um along the edge, from the committed pin order
+file of release 1.0.
 
 =====  ======  ============================================  ==================  =====
 edge   layer   pins, in order along the edge                 span (um)           pitch
@@ -81,9 +78,10 @@ south  Metal2  ``scan_en``, ``scan_mode``,                   x 491.04 to 960.48 
 
 The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
 block and leaves TopMetal2 free. ``clk`` and ``ring_clk`` are marked as clock
-pins. The clock pins load the top with 0.138 pF (``clk``) and 0.131 pF
-(``ring_clk``) at the slow corner, since each drives the root buffer of its
-tree (timing models, sign-off run 3).
+pins. The clock pins load the top with 0.141 pF (``clk``) and 0.142 pF
+(``ring_clk``) at the slow corner (the release's slow timing model), since
+each drives two ``sg13g2_buf_16``, the root buffer of its tree and the first
+buffer of a delay chain.
 
 Bits 31 to 27 of each ``hitN_data`` are reserved and not read inside the
 block. The top must still drive them, because the pins have no gate behind
@@ -152,10 +150,11 @@ at the slow corner with derates, and its port registers 2.45 to 2.89 ns
 of the mean and those of ``ring_clk`` within 0.054 ns at the slow corner.
 
 A slower edge at the pin than an ideal one adds to these figures. With the
-edge of ``sg13g2_buf_4`` (0.23 ns at the slow corner) the reference register
-of ``clk`` is reached 0.09 ns later, and 0.02 ns later at the fast corner
-(``make views-check``, sign-off run 3). The top's tree should drive the clock
-pins with a sharp edge and count that delay in its balance.
+edge of ``sg13g2_buf_4`` (0.24 ns at the slow corner) the reference register
+of ``clk`` is reached 0.08 ns later on the early path and 0.09 ns later on the
+late path, and 0.02 ns later at the fast corner (``make views-check`` on the
+release 1.0 database). The top's tree should drive the clock pins with a sharp
+edge and count that delay in its balance.
 
 Resets and start-up
 -------------------
@@ -203,24 +202,26 @@ Port budgets
 The top must meet these budgets at each edge in functional mode. Every input
 may change from 0 ns after the reference edge (``-min 0``) and must be stable
 by the budget. Every output may change from 0 ns after the reference edge and
-is stable by the period less the budget, which leaves the budget to the top. The block was timed with ``sg13g2_buf_4`` on every input, 20 fF on
-every output, 0.22 ns setup and 0.05 ns hold uncertainty and 5% derates. The
-last two columns are the block's own slack at its ports on sign-off run 3's
-routed database (``make views-check``, the block's session with its own
-SPEF), worst setup at the slow corner and worst hold at the fast corner.
+is stable by the period less the budget, which leaves the budget to the top.
+The block was timed with ``sg13g2_buf_4`` on every input, 20 fF on every
+output, 0.22 ns setup and 0.05 ns hold uncertainty and 5% derates. The last
+two columns are the block's own slack at its ports on the release 1.0
+database (``make views-check`` in the release's ``make signoff``, the
+block's session with its own SPEF), worst setup at the slow corner and worst
+hold at the fast corner.
 
 =====  ====================================  =========  =========  ========
 edge   ports                                 budget     setup      hold
                                              (ns)       slow (ns)  fast (ns)
 =====  ====================================  =========  =========  ========
-west   ``hitN_valid``, ``hitN_data`` in      2.9        +2.257     +0.111
-west   ``hitN_ready`` out                    2.9        +0.431     +0.261
-east   ``frag_ready`` in                     3.6        +0.846     +0.091
-east   ``frag_valid``, ``frag_data`` out     3.6        +0.526     +0.139
-north  ``ring_din``, ``ring_load`` in        11         +10.140    +0.228
-north  ``ring_dout`` out                     11         +12.674    +0.302
-south  BIST inputs                           3.6        +1.929     +0.050
-south  ``bist_dout`` out                     3.6        +2.372     +0.130
+west   ``hitN_valid``, ``hitN_data`` in      2.9        +1.856     +0.200
+west   ``hitN_ready`` out                    2.9        +0.520     +0.251
+east   ``frag_ready`` in                     3.6        +0.208     +0.243
+east   ``frag_valid``, ``frag_data`` out     3.6        +0.207     +0.155
+north  ``ring_din``, ``ring_load`` in        11         +10.147    +0.237
+north  ``ring_dout`` out                     11         +12.622    +0.346
+south  BIST inputs                           3.6        +1.064     +0.252
+south  ``bist_dout`` out                     3.6        +2.462     +0.092
 =====  ====================================  =========  =========  ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded to one core period.
@@ -236,23 +237,27 @@ own ports, timed once in OpenSTA on the Liberty and once in OpenROAD on the
 LEF and the Liberty, with the block's own clocks, drivers, loads and port
 delays. ``make views-check`` compares its port slack, moved by the insertion
 delay above, with the block's own figures at the slow and fast corners. On
-sign-off run 3's database both tools gave the same figures:
+the release 1.0 database (``make views-check`` in the release's ``make
+signoff``) both tools gave the same figures, and all 68 compared figures were
+within their tolerance:
 
-- outputs agree within 0.018 ns at the slow corner and 0.004 ns at the fast
+- outputs agree within 0.021 ns at the slow corner and 0.005 ns at the fast
   corner, setup and hold
-- inputs read better on the model than in the block, by 0.07 to 0.19 ns at
-  the slow corner and 0.03 to 0.08 ns at the fast corner, which is the
+- inputs read better on the model than in the block, by 0.07 to 0.26 ns at
+  the slow corner and 0.03 to 0.10 ns at the fast corner, which is the
   derate that the model leaves out
-- ``hitN_ready`` hold reads 1.59 ns (slow) and 0.60 ns (fast) better on the
+- ``hitN_ready`` hold reads 2.08 ns (slow) and 0.80 ns (fast) better on the
   model, because the model has one arc per output, the latest, and the
   earliest path to ``hitN_ready`` is much shorter
 
-The top must therefore keep 0.2 ns at the slow corner and 0.1 ns at the fast
-corner beyond what the models show at the block's inputs, and take the hold
-figure of ``hitN_ready`` from the table above, or time the instances flat
-with the netlist, the SDC and the SPEF views. The block's internal derates
-are in neither the Liberty nor the insertion table, so the top applies its
-own derates to the model's arcs as to any cell.
+The largest input difference is setup at the BIST inputs at the slow corner,
+0.2597 ns against the check's tolerance of 0.2603 ns. The top must therefore
+keep 0.26 ns at the slow corner and 0.11 ns at the fast corner beyond what the
+models show at the block's inputs, and take the hold figure of ``hitN_ready``
+from the table above, or time the instances flat with the netlist, the SDC and
+the SPEF views. The block's internal derates are in neither the Liberty nor
+the insertion table, so the top applies its own derates to the model's arcs as
+to any cell.
 
 Ring chaining
 -------------
@@ -265,21 +270,24 @@ instance). Every instance then takes its frame as a command and loads its
 response in its place.
 
 The budgets leave 3 ns of the 25 ns period for the wire from one instance to
-the next. The block itself leaves far more. On sign-off run 3's database
-``ring_dout`` settled 1.1 ns after the reference edge at the slow corner, and ``ring_din``
-was needed by 21.1 ns. Hold is the tighter side. At the fast corner
-``ring_dout`` changed no earlier than 0.35 ns after the reference edge, and
-``ring_din`` could change from 0.23 ns before it. The ``ring_clk`` of an
-instance may therefore reach its reference register up to about 0.5 ns, plus
-the wire delay, after that of the instance that feeds it.
+the next. The block itself leaves far more. On the release 1.0 database
+``ring_dout`` settled 1.16 ns after the reference edge at the slow corner,
+and the ring inputs were needed by 21.15 ns (``ring_load``, the later of the
+two). Hold is the tighter side. At the fast corner ``ring_dout`` changed no
+earlier than 0.40 ns after the reference edge, and the ring inputs could
+change from 0.24 ns before it. The ``ring_clk`` of an instance may therefore
+reach its reference register up to about 0.6 ns, plus the wire delay, after
+that of the instance that feeds it. These figures follow from the port slack
+of ``make views-check`` in the release's ``make signoff``.
 
 Scan and test
 -------------
 
 Every flip-flop is a scan flop. Each instance has eight chains on ``clk``
-(``scan_in[0..7]`` to ``scan_out[0..7]``, 698 or 699 flops each) and one on
-``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``, 130 flops), all flushed on
-the final netlist in sign-off run 3 (``make scan-sim``).
+(``scan_in[0..7]`` to ``scan_out[0..7]``, 712 or 713 flops each) and one on
+``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``, 130 flops), 5,831 in all.
+``make scan-sim`` in the release's ``make signoff`` flushed all nine chains
+on the release netlist.
 
 - ``scan_mode`` is held high for the whole test. It bypasses both reset
   synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` directly.
@@ -296,10 +304,10 @@ out in parallel. A chain that crosses from one instance to another needs the
 same clock on both ends, so chain 8 joins only other ``ring_clk`` chains, and
 the top's own hold check must cover each such hop.
 
-In sign-off run 3 the shift-mode hold at ``scan_in[0]`` missed by 0.005 ns at
-the fast corner, with the tester's input changing at the reference edge
-(``-min 0``). Until the release run closes it, the top should hold the scan
-inputs a little past the edge.
+Release 1.0's sign-off run met hold in shift mode with the tester's inputs
+changing at the reference edge (``-min 0``). At the fast corner
+``scan_in[0]`` had 0.331 ns of hold slack, and the tightest scan input,
+``scan_in[4]``, 0.111 ns.
 
 SRAM BIST port
 --------------
@@ -319,12 +327,32 @@ Physical integration
 - Fill and density: the block's GDS holds filler cells but no metal or
   active fill, and sign-off's DRC did not check density. The top fills the
   whole die, over the instances too, and checks density on the merged GDS.
-- Antennas: the block has an ``sg13g2_antennanp`` beside every input pin
-  that has a gate behind it (208 per instance), but the LEF abstract carries
-  no antenna figures, so the top's antenna check sees neither the block's
-  gates nor its diodes. The top puts a diode beside each of its own gates that
-  a block output drives, and checks the merged GDS with the kit's antenna
-  deck.
+- Antennas: the LEF abstract gives each signal pin the gate and diffusion
+  areas that its net reaches inside the block (``ANTENNAGATEAREA`` under
+  ``ANTENNAMODEL OXIDE1`` and ``ANTENNADIFFAREA``, summed from the kit's
+  cell and SRAM LEFs) and the block's metal on the pin's layer that joins
+  the pin on that layer (``ANTENNAPARTIALMETALAREA``), in um2. The top's
+  antenna check adds its own wire to these figures.
+
+  ==============================  =====  ===========================================
+  pins                            count  figures
+  ==============================  =====  ===========================================
+  inputs with a diode             206    gate of the port buffer, 2.0154 um2
+                                         diffusion of one ``sg13g2_antennanp``
+  ``ring_load``, ``ring_rst_n``   2      gate only (0.7254 and 0.3146 um2)
+  reserved hit bits               20     pin metal only
+  outputs                         143    diffusion of the driving cell
+  ==============================  =====  ===========================================
+
+  The flow puts its input diodes on the pin's net before the repair stages,
+  and a later repair put a buffer between ``ring_load`` and ``ring_rst_n``
+  and their diodes, so those two pins see a gate and no diode. The top must
+  therefore put a diode on each of those two nets. It also protects its own
+  gates that a block output drives, since the block's drivers are the only
+  diffusion there. The abstract gives no cut areas and no side areas. Its
+  metal areas count the block's wire on the pin's layer only, since the top's
+  wire meets the pin on that layer. The top checks the merged GDS with the
+  kit's antenna deck.
 - Keep-out: the top routes nothing on Metal1 to Metal5 or TopMetal1 over an
   instance. Its cells need no halo for the block's own rules, but each pin
   edge needs room for the top's pin wires, buffers and diodes. Instances
@@ -337,12 +365,10 @@ Not checked at the block
 
 - Density and the layers' fill rules, since fill belongs to the top.
 - Antennas of nets that cross the block's edge, since only the top has their
-  wires.
+  wires. The abstract gives the top the block's side of each such net.
 - IR drop from the bumps, since the block's analysis fed ideal supplies at its
   TopMetal1 straps.
 - Timing between instances and the top's own logic, which needs the top's
   tree. The views check covers the models against the block only.
 - Hold at ``hitN_ready`` on the timing models, which the models can't
   represent.
-- The RTL change after sign-off run 3 (the extra BIST read stage and the
-  requantizer stage), which the release run will bring into every view.

@@ -24,9 +24,9 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer
 set_dont_use $dont_use
 
 # INPUT DIODES
-# A top level sees this block through an abstract without antenna figures, so its wires into our input pins
-# are judged against no gate. A diode beside each input's port buffer protects that gate. The reserved hit bits
-# drive nothing and need none.
+# A top level's wire into an input pin is etched with the gate of that input's port buffer behind it, and only
+# the top knows its length. A diode beside the buffer protects that gate, and the abstract gives the top both
+# areas. The reserved hit bits drive nothing and need none.
 set diode_master [[$block getDataBase] findMaster $antenna_cell]
 set diodes 0
 foreach term [$block getBTerms] {

@@ -69,8 +69,8 @@ if {$corner ne "typical"} {
 foreach clock {clk ring_clk} {
   [$block findBTerm $clock] setSigType CLOCK
 }
-write_abstract_lef -bloat_occupied_layers $out/$design.lef
-mark_generated $out/$design.lef "# $origin"
+# flow/lef_antenna.py adds the pin antenna figures and writes the view itself.
+write_abstract_lef -bloat_occupied_layers $out/${design}_abstract.lef
 
 # NETLIST
 write_verilog $out/$design.v

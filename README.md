@@ -61,6 +61,13 @@ are in `runs/signoff.csv` from commit b82527a), unless another run is named.
 
 ## Status
 
+Release 1.0.1 keeps the database and every figure of release 1.0 and
+corrects its hand-off: the LEF abstract now carries each signal pin's
+antenna figures, written by `make views` (`flow/lef_antenna.py`) and held by
+the views check, and the integration notes take every figure from the
+release database. A clean rebuild of this commit with `make signoff` and
+its release run have not been recorded yet.
+
 Release 1.0 is signed off. Its release run, `signoff run
 signoff/susak_cls.toml --release` on commit b82527a, gave SIGNOFF PASS with
 31 checks passed and nothing open (frozen, levels and faults have nothing
@@ -100,6 +107,10 @@ Open, and known weaknesses:
 - The timing models leave out the block's 5% derates. The views check
   allows for that, and its BIST input setup figure passes with 0.6 ps to
   spare.
+- Two inputs, `ring_load` and `ring_rst_n`, have no diode on their pin's
+  net, because a repair stage after the input diodes put a buffer between
+  each pin and its diode. The abstract shows their gate without diffusion,
+  and the integration notes ask the top for a diode on each.
 - Release 1.0 was built in two parts of one build folder: the stages up to
   the route on commit e1f639e and the rest on ed0f682, whose difference
   touches only the ECO stages ([runs/release-1.rst](runs/release-1.rst)).
@@ -115,7 +126,7 @@ integration notes, [doc/integration.rst](doc/integration.rst).
 | view | file | committed |
 |---|---|---|
 | GDS | `build/susak_cls/final/susak_cls.gds` | no |
-| LEF abstract | `susak_cls.lef` | [views/](views/README.md) |
+| LEF abstract with pin antenna figures | `susak_cls.lef` | [views/](views/README.md) |
 | scan-inserted netlist | `susak_cls.v` | no |
 | SPEF, slow, typical, fast | `susak_cls_CORNER.spef` | no |
 | SDC, func and shift | `susak_cls_MODE.sdc` | no |
@@ -123,10 +134,12 @@ integration notes, [doc/integration.rst](doc/integration.rst).
 | clock insertion per corner | `susak_cls_CORNER.insertion` | [views/](views/README.md) |
 | pin order | `susak_cls.pins` | [views/](views/README.md) |
 
-The committed views are those of release 1.0, and sign-off's rebuilt check
-holds them to a fresh `make views`. `make views-check` times a small test top
-on the Liberty (OpenSTA) and on the LEF and Liberty (OpenROAD) and compares
-its port budgets with the block's own.
+The committed views are those of release 1.0 with the antenna figures of
+release 1.0.1, and sign-off's rebuilt check holds them to a fresh `make
+views`. `make views-check` times a small test top on the Liberty (OpenSTA)
+and on the LEF and Liberty (OpenROAD) and compares its port budgets with the
+block's own, and holds each pin's antenna figures in the abstract to the
+kit's LEFs and the final database.
 
 ## Use
 
@@ -152,10 +165,13 @@ under `build/susak_cls/`), `make signoff` for every stage, the project's own
 checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`), `make scan-sim`, `make xcheck` and `make views-check`
 for the project's own checks, and `make bench` for the bench alone. A
-rebuild from a clean checkout to the end of `make signoff` takes about three
-hours on eight threads (run release-1: 56 minutes to the route, about 1 hour
-40 minutes for the ECO, finish and views beside other runs, 25 minutes for
-the checks).
+rebuild from a clean checkout to the end of `make signoff` takes about five
+and a quarter hours on eight threads: a clean rebuild of commit e940e46
+reached the end of the route at 1 h 26 min, took 3 h 02 min for the four ECO
+passes and the fix stage, 5 min for finish and views and 42 min for the
+project's checks and the sign-off command, of which DRC took 39 min. A
+session that is stopped at eight hours must therefore start a release
+rebuild at its beginning.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
