@@ -279,6 +279,17 @@ fast.
      - die 2,005,177, 65.6%
      - (flow report)
      - (flow report)
+   * - release-1.0.1 (:doc:`release-1.0.1`)
+     - 0f3127f
+     - clean rebuild of commit 29fb657 to sign-off, recorded, and the release run
+     - +0.090
+     - 0
+     - +0.019 (slow +0.162)
+     - 0
+     - DRC 0, LVS clean
+     - die 2,005,177, 65.6%
+     - +0.599, +4.851
+     - +1.704, +5.195
 
 Other records:
 
@@ -292,4 +303,5 @@ Other records:
 - :doc:`signoff-5`: the fix stage's second round and the recorded sign-off run on the final layout (figures in ``signoff.csv``).
 - :doc:`route-5`: the clean rebuild, the three flow causes it showed (a weak gate into a long net, tree-buffer copies on a clock gate, ``adjust_rc`` in one session) and the runs eco-6, signoff-6 and eco-7.
 - :doc:`release-1`: release 1.0, the recorded sign-off run and the release run on eco-7.
+- :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit and its release run.
 - ``route.png`` and ``congestion.png``: the routed layout of eco-7 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

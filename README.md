@@ -34,6 +34,8 @@ folder (run records [route-5](runs/route-5.rst) and
 [release-1](runs/release-1.rst)). Figures below come from its recorded
 sign-off run on commit 9ff5552 (flow and RTL of that commit; the figures
 are in `runs/signoff.csv` from commit b82527a), unless another run is named.
+The clean rebuild of release 1.0.1 on commit 29fb657 gave every one of them
+again ([release-1.0.1](runs/release-1.0.1.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -53,6 +55,7 @@ are in `runs/signoff.csv` from commit b82527a), unless another run is named.
 | scan chains | 8 on clk, 1 on ring_clk | 9 chains flushed on the final netlist | release-1 (`make scan-sim`) |
 | no unknown control output after reset | | `make xcheck` passes on RTL and netlist | release-1 |
 | timing views against the block | the block's port budgets | 68 of 68 figures within tolerance; BIST input setup at the slow corner 0.2597 ns against 0.2603 ns | release-1 (`make views-check`) |
+| pin antenna figures in the abstract | every signal pin | 371 of 371 pins equal to the kit's LEFs and the final database | release-1.0.1 (`make views-check`) |
 | routing, antennas | no violation | 0 router markers, no antenna violation | release-1 (routing, antenna) |
 | DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | release-1 (drc, lvs) |
 | static IR drop | 3% per rail | VDD 0.148%, VSS 0.133% | release-1 (ir) |
@@ -61,12 +64,19 @@ are in `runs/signoff.csv` from commit b82527a), unless another run is named.
 
 ## Status
 
-Release 1.0.1 keeps the database and every figure of release 1.0 and
-corrects its hand-off: the LEF abstract now carries each signal pin's
-antenna figures, written by `make views` (`flow/lef_antenna.py`) and held by
-the views check, and the integration notes take every figure from the
-release database. A clean rebuild of this commit with `make signoff` and
-its release run have not been recorded yet.
+Release 1.0.1 is signed off. It keeps the layout and every figure of
+release 1.0 and corrects its hand-off: the LEF abstract carries each signal
+pin's antenna figures, written by `make views` (`flow/lef_antenna.py`) and
+held by the views check, and the integration notes take every figure from
+the release database. Its commit, 29fb657, was rebuilt from a clean
+checkout with an empty build folder: `make signoff NUM_THREADS=8
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS with every project check passing,
+the rebuilt views equal to the committed ones and the recorded figures
+unchanged, and `signoff run signoff/susak_cls.toml --release` on the same
+commit gave SIGNOFF PASS with 30 checks passed and nothing open (lock was
+not applicable in a clone outside the project's folder, and passed alone
+there afterwards), in run
+[release-1.0.1](runs/release-1.0.1.rst).
 
 Release 1.0 is signed off. Its release run, `signoff run
 signoff/susak_cls.toml --release` on commit b82527a, gave SIGNOFF PASS with
@@ -111,11 +121,6 @@ Open, and known weaknesses:
   net, because a repair stage after the input diodes put a buffer between
   each pin and its diode. The abstract shows their gate without diffusion,
   and the integration notes ask the top for a diode on each.
-- Release 1.0 was built in two parts of one build folder: the stages up to
-  the route on commit e1f639e and the rest on ed0f682, whose difference
-  touches only the ECO stages ([runs/release-1.rst](runs/release-1.rst)).
-  A single `make signoff` from an empty folder on the release commit was not
-  run again after those fixes.
 
 ## Hand-off views
 
@@ -165,13 +170,13 @@ under `build/susak_cls/`), `make signoff` for every stage, the project's own
 checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`), `make scan-sim`, `make xcheck` and `make views-check`
 for the project's own checks, and `make bench` for the bench alone. A
-rebuild from a clean checkout to the end of `make signoff` takes about five
-and a quarter hours on eight threads: a clean rebuild of commit e940e46
-reached the end of the route at 1 h 26 min, took 3 h 02 min for the four ECO
-passes and the fix stage, 5 min for finish and views and 42 min for the
-project's checks and the sign-off command, of which DRC took 39 min. A
-session that is stopped at eight hours must therefore start a release
-rebuild at its beginning.
+rebuild from a clean checkout to the end of `make signoff` took 2 h 58 min
+on eight threads in run release-1.0.1, beside other runs: 50 minutes to the
+end of the route, 1 h 36 min for the four ECO passes and the fix stage,
+4 minutes for finish, views and the project's checks, and 27 minutes for
+the sign-off command, most of it DRC. It can take much longer on a loaded
+machine, and a session stops at eight hours, so a release rebuild starts at
+the beginning of a session.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
 lane tables with `python3 model/schedule.py --lanes 16 --out
 rtl/susak_cls_tables.sv`.
