@@ -40,7 +40,7 @@ VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
 .PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views views-check congestion \
-  signoff clean-flow
+  signoff clean-flow power-estimate
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -178,6 +178,18 @@ signoff: $(FINAL_GDS) views congestion
 	  $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
 	  if [ $$own -ne 0 ]; then echo "signoff: a project check failed (scan-sim, xcheck or views-check)"; exit 1; fi; \
 	  exit $$status
+
+# Power on the bench's activity before sign-off can measure it: POWER_STAGE=cts reads the tree stage's database
+# with placement estimates, POWER_STAGE=final the final database with its typical SPEF. The activity is that of a
+# sign-off run's bench workload.
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= build/signoff/full/activity/activity.tcl
+POWER_PARASITICS_cts := placement
+POWER_PARASITICS_final := $(VIEWS_DIR)/$(DESIGN)_typical.spef
+power-estimate:
+	POWER_DB=$(BUILD_DIR)/$(POWER_STAGE)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS_$(POWER_STAGE)) \
+	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(BUILD_DIR)/power/$(POWER_STAGE) \
+	  $(OPENROAD_RUN) -log $(BUILD_DIR)/power/$(POWER_STAGE).log flow/power_estimate.tcl
 
 early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(BUILD_DIR)/early -j $(NUM_THREADS)

@@ -217,3 +217,172 @@ fails, so no row has a severity and none asks for a change of the RTL.
        operand source), so row 7 needs no storage.
      - ``clusters`` (a full window and the 8x10 cluster) and ``corners``
        (windows full of charge 15) against the model.
+
+Clock gates of the control registers
+------------------------------------
+
+Release 1.0 draws 19.62 mW on the bench workload at the typical corner,
+against a goal of 13.0 mW with every timing target unchanged, and most of it
+is the clock network. A power analysis of the release database on the bench
+activity found the bank mux and the sequencer clocking all their control
+registers through one gate each, enabled by ``~stall | rst``, which is high
+in almost every bench cycle. The bank mux's gate drives 165 registers
+(0.92 mW of register power and about 2.0 mW in its subtree) and the
+sequencer's 117 (0.68 mW and about 1.3 mW), though most of them hold their
+value in most cycles.
+
+The change gives each such group a gate of its own with an enable of
+``(load & ~stall) | rst``, and the reorder buffer's release registers, ten
+flip-flops on a gate of the same kind, get the same treatment. The load term is true in every cycle in which
+the group's next value differs from its present one, and in a few more.
+Ports, register widths, reset values and results are unchanged. A synthesis
+of the new RTL has the same 5,831 flip-flops and 180 clock gates instead of
+175. The duty is the share of cycles with the enable high in the workload
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 36 12
+
+   * - gate
+     - registers (flip-flops)
+     - load
+     - duty
+   * - bank_mux ``u_pointer_gate``
+     - ``read_ptr``, ``pending``, ``read_addr_q`` (76)
+     - a hit to read, a bank that needs a descriptor, a ``cluster_done``, or
+       ``read_addr_q`` unequal to bank 0's pointer, which it follows when
+       nothing is read
+     - 0.021
+   * - bank_mux ``u_transfer_gate``
+     - ``hits_left``, ``next_seq``, ``transfer_bank``,
+       ``transfer_network``, ``last_bank`` (21)
+     - a hit to read or an eligible bank
+     - 0.018
+   * - bank_mux ``u_sequence_gate``
+     - ``s0_seq`` to ``out_seq`` (32)
+     - a stage unequal to the one it loads from
+     - 0.006
+   * - mac_sequencer ``u_step_gate``
+     - ``running``, ``step``, ``window_set`` (56, with the step table
+       registers that synthesis moves behind ``step``)
+     - ``running`` or ``fill_complete``
+     - 0.183
+   * - mac_sequencer ``u_stage_gate``
+     - ``at_address`` to ``at_product``, ``lane_first`` and the capture
+       registers (57)
+     - ``running``, the mac bit of ``at_sram``, ``at_word``, ``at_lane`` or
+       ``at_product``, or ``capture``
+     - 0.183
+   * - reorder_buffer ``u_release_gate`` (was ``u_control_gate``)
+     - ``release_ptr``, ``head_valid`` (10)
+     - ``head_valid`` or a result write
+     - 0.003
+
+The flags of the bank mux's read pipeline, its bank flags and claims, and
+the sequencer's SRAM enables stay on their units' control gates (36 and 4
+flip-flops). They change with most busy cycles, or with a weight write that
+can come in any cycle, and each of their groups has one to four
+flip-flops.
+
+The change rests on these points:
+
+- Stall. Each new enable ANDs its load term with ``~stall``, as the old
+  gates did, so a stalled cycle still loads no control register. The load
+  terms are taken from registers, directly or through a few gates, and on
+  the synthesized netlist (ideal clocks, no wires, slow corner) they reach
+  the gates' latches with at least 5.08 ns of setup slack. The stall now
+  reaches five more gate enables, so its endpoints must be checked again at
+  both corners on the next layout.
+- Reorder buffer release. The transfer gate leaves out ``seq_free``, which
+  subtracts ``rob_head``, to keep that path off the latch. A cluster held
+  back by 256 outstanding sequence numbers stays eligible and keeps the gate
+  open, so it is taken in the first cycle after the release frees a number,
+  as before. The release pointer moves only with ``head_valid``, and a
+  write into the slot at the release pointer sets ``head_valid`` through the
+  write term.
+- Sequencer drain. The stage gate's enable relies on every window ending
+  with dense2's last MAC step, marked last, and then the free step. After
+  ``running`` falls, the stage that still holds that step keeps the gate
+  open, then ``capture`` does, until every stage holds the free step's
+  fields. A schedule that ends a window otherwise needs this term checked
+  again.
+- Registers without a reset in release 1.0. The load terms of
+  ``read_addr_q`` and the sequence number pipeline compare values instead of
+  following events, so they are exact from any state. Both groups are now
+  reset as well (R23).
+
+Coverage no longer reaches the idle arm of the step counter (no swap, no
+window end and not ``running``), because its gate is then closed. Branch
+coverage is still 98.1%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - R22
+     - None found in two-state logic. We worked through a stall in each
+       cycle of a take, a prefetch and a window drain, a core reset and BIST
+       entry in mid-window, the first cycles after reset with ``read_addr_q``
+       and the sequence stages at power-up values, a take held back by 256
+       outstanding numbers and freed by one release, windows back to back,
+       and a window that ends with no complete fill half.
+     - None needed. Each register of a new group changes only in cycles that
+       its load term covers, and a stalled cycle with ``rst`` low loads none,
+       as before. The bank mux and reorder buffer groups hold this from any
+       state. The transfer gate opens whenever a bank is eligible, which
+       every take needs, so leaving out ``seq_free`` loses no take. The stage
+       gate holds from the first reset on, because step 187 (dense2's last
+       MAC step, marked last) is followed only by the free step, and step 0,
+       where the counter rests after reset, has zero fields, so ``launch``
+       then equals the reset value of ``at_address``. A new step table must
+       keep both. Every enable is a few gates from registers, none from an
+       SRAM pin or a port, and every new gate has its test enable on
+       ``scan_en``. On a synthesis of the change (ideal clocks, slow corner)
+       the worst load term has 5.08 ns of slack (``hits_left`` to the pointer
+       gate) and the reset 4.95 ns, as on the unchanged gates. The change is
+       accepted with R23 fixed.
+     - ``make bench``: all eleven runs pass, 189 cycles a window.
+       ``make function``: both mutant bars pass, and the only survivor is the
+       earlier ``load_mac`` one. The four-state reset simulation passes on
+       the RTL and on a synthesis of it, and sign-off's gate simulation of
+       that synthesis passes every run from three random starts and from all
+       ones. The review ran the bench, ``make function`` and the four-state
+       simulation again on this RTL with the same results, but not the gate
+       simulation.
+       Review: the eleven runs, two seeds each, with release 1.0's RTL beside
+       the change and every changed register and every port equal in every
+       cycle; and a SymbiYosys proof that each changed module stays equal to
+       its release copy (the bank mux and reorder buffer from any common
+       state, the sequencer's step and stage logic from reset), with stall,
+       reset, BIST, ``rob_head`` and the fill half free. The proof fails when
+       a load term is dropped. No bench run reaches 256 outstanding numbers,
+       so only the proof covers that case.
+   * - R23
+     - Minor. A four-state simulation (Icarus, kit cell models) of a
+       synthesis of the change, with one two-hit bypass cluster on link 0
+       after reset. ``read_addr_q`` and ``s0_seq`` to ``out_seq`` start
+       unknown, their enables compare them and are unknown too, and a flip-flop
+       clocked by an unknown edge stays unknown. The bank read address and
+       then the reorder write address follow, and ``hit0_ready`` to
+       ``hit3_ready`` and ``frag_valid`` are unknown from a few cycles after
+       the cluster on. Release 1.0's netlist delivers the word, and so does
+       the RTL of the change, where an unknown gated clock still loads the
+       registers. Silicon and two-state simulation are not affected.
+     - Fixed. ``read_addr_q`` and ``s0_seq`` to ``out_seq`` are reset to
+       zero in their gated blocks, whose gates already open on ``rst``. The
+       register state then differs from release 1.0 only during reset and in
+       the first four cycles after it, while ``read_en_q`` and ``out_valid``
+       are low and nothing reads these registers.
+     - ``make xcheck`` now sends three clusters after reset (Susak-CLS
+       verification, Four-state reset simulation). It fails on a synthesis
+       without the resets (``hit0_ready`` unknown in 598 of 600 cycles, no
+       fragment word), where the idle-input check before it passed, and
+       passes on a synthesis with them, on the RTL and on release 1.0's
+       netlists. ``make function`` passes on the RTL with the resets: the
+       eleven runs at 189 cycles a window, coverage and both mutant bars,
+       with the earlier ``load_mac`` survivor only.

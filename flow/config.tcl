@@ -97,11 +97,14 @@ set scan_buffer sg13g2_buf_4
 set sync_first_stages {*_sync.stage1* *_reset.stages?0?*}
 
 # CLOCK TREE
+# The tree builder puts its root buffer at every branch and delay buffer. At sg13g2_buf_16, with a buffer every
+# 100 um of wire, the tree drew two thirds of release 1.0's power (run power-1). The tree now starts from the
+# smallest size with no wire buffers, and a buffer whose clock pins see a slow edge is sized up once it is built.
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_root_buffer sg13g2_buf_16
+set cts_buffer sg13g2_buf_4
 set cts_cluster_size 8                     ;# the kit's fanout limit holds on clocks too
 set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_slew_limit 0.16                    ;# slow corner on estimated wires, about 110 ps at the typical corner
 set sram_clock_pins {A_CLK A_BIST_CLK}
 set hold_margin 0.03
 
@@ -141,12 +144,14 @@ set rc_scale(slow) 1.12
 set rc_scale(typical) 1.0
 set rc_scale(fast) 0.88
 
-# One SPEF for each corner, each from an extraction of its own, so that no scaling compounds. Extraction
-# changes the database, which is written before this is called.
+# One SPEF for each corner, each from an extraction of its own. Extraction changes the database, which is
+# written before this is called. adjust_rc scales by its factor over the one it was last given in the session,
+# so the factor goes back to 1 after each corner, or the fast SPEF would get 0.88 / 1.12 of the extraction.
 proc write_corner_spefs {dir names} {
   foreach corner $names {
     extract_parasitics -ext_model_file $::rcx_rules
     adjust_rc -cc_factor $::rc_scale($corner) -gndc_factor $::rc_scale($corner)
     write_spef $dir/${::design}_$corner.spef
+    adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   }
 }

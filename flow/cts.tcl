@@ -41,9 +41,9 @@ foreach inst [$block getInsts] {
 # Balancing by dummy loads is left off, since the tree builder finds no layout for its dummy cell here (CTS-0118).
 # Only the root nets get the wide rule, because the global router spends many rounds taking it off congested
 # leaves one net at a time.
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -dont_use_dummy_load -apply_ndr root_only
+clock_tree_synthesis -root_buf $cts_buffer -tree_buf $cts_buffer -sink_clustering_buffer $cts_buffer \
+  -buf_list $cts_buffers -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -dont_use_dummy_load -apply_ndr root_only
 
 # SRAMS ON REGISTER LEAVES
 # A leaf of the ungated tree is a tree buffer's net with a register or clock gate on it. Each SRAM takes the
@@ -273,6 +273,11 @@ foreach net [$block getNets] {
       if {$parent_driver eq ""} {
         break
       }
+      # A clock gate drives its subtree's root buffer alone, and its weak output would give a register moved
+      # onto it a slow edge (0.59 ns at the slow corner with buf_4 trees).
+      if {![string match sg13g2_buf_* [[[$parent_driver getInst] getMaster] getName]]} {
+        break
+      }
       if {[sram_detour [term_point $parent_driver] [term_point $term]] <= $detour_limit \
           && [llength [clock_loads $parent]] < $cts_cluster_size} {
         set target $parent
@@ -301,6 +306,39 @@ read_sdc constraints/func.sdc
 # The scan enable is left free, so the shift paths from each flop to the next get hold repair as well.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+
+# CLOCK BUFFER SIZES
+# A tree buffer whose loads see a slow edge takes the next size, in rounds, since a larger buffer loads its parent
+# net more.
+set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set round 1} {$round <= 3} {incr round} {
+  set resized 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slew 0.0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } elseif {[$term isInputSignal]} {
+        set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver ne "" && $slew > $cts_slew_limit && [dict exists $larger [[$driver getMaster] getName]]} {
+      replace_cell [$driver getName] [dict get $larger [[$driver getMaster] getName]]
+      incr resized
+    }
+  }
+  puts "cts: round $round, $resized tree buffers sized up"
+  if {!$resized} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 repair_clock_nets
 detailed_placement
 

@@ -264,11 +264,6 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   }
   write_db $out/eco.odb
   write_corner_spefs $out $corners
-  # adjust_rc scales by its factor over the one given before it, in one session, even across a new extraction:
-  # without this, the second round's slow SPEF came out 1.12 / 0.88 times the extraction, 13.6% over the slow
-  # corner's 1.12 (release-1 rebuild, which read -0.388 ns of setup on it). A factor of 1 makes the next round's
-  # extraction start as in a new session.
-  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   foreach corner $corners {
     read_spef -corner $corner $out/${design}_$corner.spef
   }

@@ -63,6 +63,12 @@ module bank_mux (
   logic            rast_claimed;   // taken, descriptor not yet delivered
   logic            byp_claimed;
   logic            control_clk;
+  logic            pointer_load;
+  logic            pointer_clk;
+  logic            transfer_load;
+  logic            transfer_clk;
+  logic            sequence_load;
+  logic            sequence_clk;
 
   // READ PIPELINE
   logic            s0_read;
@@ -198,7 +204,99 @@ module bank_mux (
   assign deliver_network = out_valid & out_first & out_network;
   assign deliver_bypass = out_valid & out_first & ~out_network;
 
+  // READ POINTERS AND PENDING COUNTS
+  // With no hit and no prefetch to read, read_bank is 0, so the read address follows bank 0's pointer.
+  assign pointer_load = hit_go | (prefetch_need != 4'd0) | (cluster_done != 4'd0)
+                      | (read_addr_q != read_ptr[0][7:0]);
+
+  clock_gate u_pointer_gate (
+    .clk        (clk),
+    .enable     ((pointer_load & ~stall) | rst),
+    .test_enable(scan_en),
+    .gclk       (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
+    if (rst) begin
+      read_ptr <= '0;
+      pending <= '0;
+      read_addr_q <= '0;
+    end else begin
+      read_addr_q <= read_addr_next;
+
+      for (int b = 0; b < 4; b++) begin
+        if (read_onehot[b]) begin
+          read_ptr[b] <= read_ptr[b] + 9'd1;
+        end
+        pending[b] <= pending[b] + 8'(cluster_done[b]) - 8'(prefetch_go & (prefetch_bank == 2'(b)));
+      end
+    end
+  end
+
+  // TRANSFER AND SEQUENCE NUMBER
+  // A take needs an eligible bank. The enable leaves out seq_free, whose subtraction from rob_head
+  // would put a long path in front of the gate's latch.
+  assign transfer_load = hit_go | (eligible != 4'd0);
+
+  clock_gate u_transfer_gate (
+    .clk        (clk),
+    .enable     ((transfer_load & ~stall) | rst),
+    .test_enable(scan_en),
+    .gclk       (transfer_clk)
+  );
+
+  always_ff @(posedge transfer_clk) begin
+    if (rst) begin
+      hits_left <= 7'd0;
+      transfer_bank <= 2'd0;
+      transfer_network <= 1'b0;
+      last_bank <= 2'd3;
+      next_seq <= 9'd0;
+    end else begin
+      if (hit_go) begin
+        hits_left <= hits_left - 7'd1;
+      end
+
+      if (take_go) begin
+        hits_left <= take_descriptor[COUNT_LSB +: 7];
+        transfer_bank <= take_bank;
+        transfer_network <= candidate[take_bank];
+        last_bank <= take_bank;
+        next_seq <= next_seq + 9'd1;
+      end
+    end
+  end
+
+  // SEQUENCE NUMBER PIPELINE
+  // The enable compares each stage with the one it loads from instead of following the takes, which
+  // is exact from any state. The reset keeps a four-state gate simulation from holding unknown
+  // enables, and so unknown numbers, until the stages first differ (review R23).
+  assign sequence_load = (s0_seq != next_seq[7:0]) | (s1_seq != s0_seq) | (s2_seq != s1_seq)
+                       | (out_seq != s2_seq);
+
+  clock_gate u_sequence_gate (
+    .clk        (clk),
+    .enable     ((sequence_load & ~stall) | rst),
+    .test_enable(scan_en),
+    .gclk       (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
+    if (rst) begin
+      s0_seq <= '0;
+      s1_seq <= '0;
+      s2_seq <= '0;
+      out_seq <= '0;
+    end else begin
+      s0_seq <= next_seq[7:0];
+      s1_seq <= s0_seq;
+      s2_seq <= s1_seq;
+      out_seq <= s2_seq;
+    end
+  end
+
   // CONTROL REGISTERS
+  // Flags that change with most busy cycles stay on a gate that follows only the stall.
   clock_gate u_control_gate (
     .clk        (clk),
     .enable     (~stall | rst),
@@ -208,15 +306,8 @@ module bank_mux (
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
-      read_ptr <= '0;
-      pending <= '0;
       head_valid <= '0;
       prefetch_busy <= '0;
-      hits_left <= 7'd0;
-      transfer_bank <= 2'd0;
-      transfer_network <= 1'b0;
-      last_bank <= 2'd3;
-      next_seq <= 9'd0;
       rast_claimed <= 1'b0;
       byp_claimed <= 1'b0;
       s0_read <= 1'b0;
@@ -233,27 +324,9 @@ module bank_mux (
       s0_first <= take_go;
       s0_bank <= take_go ? take_bank : read_bank;
       s0_network <= take_go ? candidate[take_bank] : transfer_network;
-      s0_seq <= next_seq[7:0];
       read_en_q <= read_onehot;
-      read_addr_q <= read_addr_next;
-
-      for (int b = 0; b < 4; b++) begin
-        if (read_onehot[b]) begin
-          read_ptr[b] <= read_ptr[b] + 9'd1;
-        end
-        pending[b] <= pending[b] + 8'(cluster_done[b]) - 8'(prefetch_go & (prefetch_bank == 2'(b)));
-      end
-
-      if (hit_go) begin
-        hits_left <= hits_left - 7'd1;
-      end
 
       if (take_go) begin
-        hits_left <= take_descriptor[COUNT_LSB +: 7];
-        transfer_bank <= take_bank;
-        transfer_network <= candidate[take_bank];
-        last_bank <= take_bank;
-        next_seq <= next_seq + 9'd1;
         head_valid[take_bank] <= 1'b0;
       end
 
@@ -276,19 +349,16 @@ module bank_mux (
       s1_first <= s0_first;
       s1_bank <= s0_bank;
       s1_network <= s0_network;
-      s1_seq <= s0_seq;
 
       // Stage 2, bank word selected
       s2_word <= s1_word;
       s2_first <= s1_first;
       s2_bank <= s1_bank;
       s2_network <= s1_network;
-      s2_seq <= s1_seq;
 
       out_valid <= s2_word;
       out_first <= s2_first;
       out_network <= s2_network;
-      out_seq <= s2_seq;
       out_link <= s2_bank;
     end
   end

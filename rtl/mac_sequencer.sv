@@ -78,6 +78,10 @@ module mac_sequencer
   logic [7:0]                         window_seq;
 
   logic                               control_clk;
+  logic                               step_load;
+  logic                               step_clk;
+  logic                               stage_load;
+  logic                               stage_clk;
   logic                               address_clk;
   logic                               data_clk;
   logic                               word_clk;
@@ -175,21 +179,48 @@ module mac_sequencer
   assign launch.last = entry.last;
   assign launch.set = window_set;
 
-  clock_gate u_control_gate (
+  assign step_load = running | fill_complete;
+
+  clock_gate u_step_gate (
     .clk        (clk),
-    .enable     (~stall | rst),
+    .enable     ((step_load & ~stall) | rst),
     .test_enable(scan_en),
-    .gclk       (control_clk)
+    .gclk       (step_clk)
   );
 
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge step_clk) begin
     if (rst) begin
       running <= 1'b0;
       step <= '0;
       window_set <= 1'b0;
-      sram_men <= '0;
-      sram_wen <= 1'b0;
-      sram_ren <= 1'b0;
+    end else begin
+      if (swap) begin
+        running <= 1'b1;
+        step <= '0;
+        window_set <= cfg_set;
+      end else if (window_end) begin
+        running <= 1'b0;
+      end else if (running) begin
+        step <= step + 8'd1;
+      end
+    end
+  end
+
+  // STEP PIPELINE
+  // After running falls the stages still take the free step's fields one by one. Every window ends
+  // with dense2's last MAC step and then the free step, so the mac bit of the stage that holds that
+  // MAC step, and then capture, keep the gate open until every stage has them.
+  assign stage_load = running | at_sram.mac | at_word.mac | at_lane.mac | at_product.mac | capture;
+
+  clock_gate u_stage_gate (
+    .clk        (clk),
+    .enable     ((stage_load & ~stall) | rst),
+    .test_enable(scan_en),
+    .gclk       (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (rst) begin
       at_address <= '0;
       at_sram <= '0;
       at_word <= '0;
@@ -201,20 +232,6 @@ module mac_sequencer
       capture_group <= '0;
       capture_set <= 1'b0;
     end else begin
-      if (swap) begin
-        running <= 1'b1;
-        step <= '0;
-        window_set <= cfg_set;
-      end else if (window_end) begin
-        running <= 1'b0;
-      end else if (running) begin
-        step <= step + 8'd1;
-      end
-
-      sram_men <= {read | (take & wgt_wr_sram), read | (take & ~wgt_wr_sram)};
-      sram_wen <= take;
-      sram_ren <= read;
-
       at_address <= launch;
       at_sram <= at_address;
       at_word <= at_sram;
@@ -229,6 +246,27 @@ module mac_sequencer
       capture_layer <= at_product.layer;
       capture_group <= at_product.group;
       capture_set <= at_product.set;
+    end
+  end
+
+  // SRAM CONTROL
+  // A weight write can arrive in any cycle, so these stay on a gate that follows only the stall.
+  clock_gate u_control_gate (
+    .clk        (clk),
+    .enable     (~stall | rst),
+    .test_enable(scan_en),
+    .gclk       (control_clk)
+  );
+
+  always_ff @(posedge control_clk) begin
+    if (rst) begin
+      sram_men <= '0;
+      sram_wen <= 1'b0;
+      sram_ren <= 1'b0;
+    end else begin
+      sram_men <= {read | (take & wgt_wr_sram), read | (take & ~wgt_wr_sram)};
+      sram_wen <= take;
+      sram_ren <= read;
     end
   end
 

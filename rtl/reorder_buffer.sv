@@ -49,7 +49,8 @@ module reorder_buffer (
   logic         head_valid;     // slot_valid at release_ptr, kept as a register
   logic         read_issued;    // read at the last edge, data on the macro pins
   logic         dout_valid;     // rob_dout_q holds a word for the output side
-  logic         control_clk;
+  logic         release_load;
+  logic         release_clk;
   logic         dout_clk;
   logic [63:0]  sram_dout;
 
@@ -149,15 +150,18 @@ module reorder_buffer (
   end
 
   // RELEASE AND READ PIPELINE
-  clock_gate u_control_gate (
+  // A release needs head_valid, and only a write sets it otherwise.
+  assign release_load = head_valid | write_any;
+
+  clock_gate u_release_gate (
     .clk        (clk),
-    .enable     (~stall | rst),
+    .enable     ((release_load & ~stall) | rst),
     .test_enable(scan_en),
-    .gclk       (control_clk)
+    .gclk       (release_clk)
   );
 
   // A release and a write never share a cycle, so the slot after the head is looked up unchanged
-  always_ff @(posedge control_clk) begin
+  always_ff @(posedge release_clk) begin
     if (rst) begin
       release_ptr <= 9'd0;
       head_valid <= 1'b0;

@@ -106,3 +106,9 @@ built = "build/susak_cls/views/susak_cls_*.insertion"
 [[rebuilt]]
 committed = "views/susak_cls.pins"
 built = "build/susak_cls/views/susak_cls.pins"
+
+# POWER
+# The bench workload at the typical corner. Four instances sit on each die.
+[[goal]]
+figure = "power_mw"
+max = 13.0

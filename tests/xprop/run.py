@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation in Icarus of the RTL and of a gate netlist."""
+"""Four-state simulation in Icarus of a reset and a few clusters, on the RTL and on a gate netlist."""
 
 import argparse
 import json
@@ -21,7 +21,11 @@ HARMLESS_COMPILE_LINE = re.compile(
 
 START_LINE = re.compile(r"start: (\d+) of (\d+) outputs unknown")
 OUTPUT_LINE = re.compile(r"output (\w+): (known|unknown in \d+ of \d+ cycles, first in cycle \d+)")
-RESULT_LINE = re.compile(r"result: (pass|FAIL), (\d+) of (\d+) outputs unknown")
+WORD = r"[0-9a-fA-FxXzZ]+"
+FRAGMENT_LINE = re.compile(rf"fragment (\w+): (received in cycle \d+|missing, {WORD} expected)")
+UNEXPECTED_LINE = re.compile(rf"fragment unexpected: ({WORD}) in cycle \d+")
+RESULT_LINE = re.compile(r"result: (pass|FAIL), (\d+) of (\d+) outputs unknown, (\d+) of (\d+) fragment words missing, "
+                         r"(\d+) unexpected")
 FINISH_LINE = re.compile(r"\S+: \$finish called at \d+ \(\w+\)")
 
 
@@ -69,17 +73,23 @@ def compile_view(view, sources, options, args):
 
 
 def simulate(view, image, frag_ready, args):
-    """Runs one reset and returns the failing outputs, or raises when the log can't be read."""
+    """Runs one reset with its traffic and returns what failed, or raises when the log can't be read."""
     lines = run(["vvp", "-n", image, f"+frag_ready={frag_ready}", f"+cycles={args.cycles}"], args.timeout,
                 os.path.join(args.out, f"{view}_frag_ready{frag_ready}.log"))
     start = None
     outputs = {}
+    words = {}
+    unexpected = []
     result = None
     for line in lines:
         if match := START_LINE.fullmatch(line):
             start = match
         elif match := OUTPUT_LINE.fullmatch(line):
             outputs[match.group(1)] = match.group(2)
+        elif match := FRAGMENT_LINE.fullmatch(line):
+            words[match.group(1)] = match.group(2)
+        elif match := UNEXPECTED_LINE.fullmatch(line):
+            unexpected.append(match.group(1))
         elif match := RESULT_LINE.fullmatch(line):
             result = match
         elif not FINISH_LINE.fullmatch(line):
@@ -90,9 +100,16 @@ def simulate(view, image, frag_ready, args):
         raise CheckError(f"{view}: only {start.group(1)} of {start.group(2)} outputs are unknown before the first "
                          f"clock edge, so the registers did not start at X")
     failing = {name: state for name, state in outputs.items() if state != "known"}
+    missing = {name: state for name, state in words.items() if state.startswith("missing")}
     if len(outputs) != int(result.group(3)) or len(failing) != int(result.group(2)) \
-            or (result.group(1) == "pass") != (not failing):
-        raise CheckError(f"{view}: the result line disagrees with the output lines")
+            or len(words) != int(result.group(5)) or len(missing) != int(result.group(4)) \
+            or len(unexpected) != int(result.group(6)):
+        raise CheckError(f"{view}: the result line disagrees with the output and fragment lines")
+    failing.update(missing)
+    for index, word in enumerate(unexpected):
+        failing[f"word {index + 1}"] = f"unexpected, {word}"
+    if (result.group(1) == "pass") != (not failing):
+        raise CheckError(f"{view}: the result line disagrees with the output and fragment lines")
     return failing
 
 
@@ -102,7 +119,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="gate netlist of susak_cls")
     parser.add_argument("--cells", required=True, help="cell models from kit_models.py")
     parser.add_argument("--out", required=True, help="build folder")
-    parser.add_argument("--cycles", type=int, default=300, help="core cycles checked after the reset")
+    parser.add_argument("--cycles", type=int, default=600, help="core cycles checked after the reset")
     parser.add_argument("--rtl-replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--timeout", type=int, default=300, help="seconds for each tool")
@@ -137,7 +154,8 @@ def main():
                 print(f"{label}: FAIL, " + "; ".join(f"{name} {state}" for name, state in failing.items()))
                 failed += 1
             else:
-                print(f"{label}: pass, every control output known for {args.cycles} cycles after reset")
+                print(f"{label}: pass, every control output known for {args.cycles} cycles after reset, "
+                      f"every fragment word received")
                 passed += 1
 
     print(f"xcheck: RTL of {args.design} and {args.netlist}, {time.time() - start:.0f} s")

@@ -59,7 +59,7 @@ again ([release-1.0.1](runs/release-1.0.1.rst)).
 | routing, antennas | no violation | 0 router markers, no antenna violation | release-1 (routing, antenna) |
 | DRC, LVS | clean | 0 DRC violations, 0 opens, 0 shorts | release-1 (drc, lvs) |
 | static IR drop | 3% per rail | VDD 0.148%, VSS 0.133% | release-1 (ir) |
-| power, bench workload, typical | | 19.62 mW | release-1 (power) |
+| power, bench workload, typical | at most 13.0 mW (the project's goal, from release 1.1) | 19.62 mW, not met (pending) | release-1.0.1 (power) |
 | equivalence, final netlist to synthesis and RTL | proved | passes | release-1 (equiv, rtl, gatesim) |
 
 ## Status
@@ -83,11 +83,34 @@ signoff/susak_cls.toml --release` on commit b82527a, gave SIGNOFF PASS with
 31 checks passed and nothing open (frozen, levels and faults have nothing
 to judge), after `make signoff` on commit 9ff5552 gave SIGNOFF PASS with
 every project check passing and recorded its figures
-([runs/release-1.rst](runs/release-1.rst)). The pending list is empty.
+([runs/release-1.rst](runs/release-1.rst)).
+
+Release 1.1, which must bring the power on the bench workload to 13.0 mW
+with every other target of release 1.0, is in progress on main and is not
+built or signed off. Its changes so far, judged at the tree stage in run
+[power-1](runs/power-1.rst):
+
+- The clock tree starts from `sg13g2_buf_4` with no wire buffers, and a
+  tree buffer whose clock pins see a slow edge is sized up; release 1.0's
+  tree was `sg13g2_buf_16` throughout and drew 13.1 of its 19.62 mW. On
+  release 1.0's scan database the tree stage's estimate fell from 18.98 to
+  10.81 mW (11.2 mW scaled to sign-off), with setup -0.047 ns at the slow
+  corner before the route.
+- Five new clock gates in the bank mux, the sequencer and the reorder
+  buffer for control registers that held their value most cycles but were
+  clocked every cycle (review R22, with the reset of R23), bit-exact and at
+  189 cycles a window.
+- The flow's fast SPEF is written at 0.88 of the extraction in every stage
+  (see below).
+
+The power goal and the views stand in `signoff/pending` until release 1.1
+is built: the committed views are release 1.0.1's, so a `make signoff` on
+main fails the rebuilt check until release 1.1's views are committed.
+Release 1.0.1 rebuilds from its own commit, 29fb657.
 
 Closed:
 
-- Specification, interface notes, review tables (R1 to R21) and test plan.
+- Specification, interface notes, review tables (R1 to R23) and test plan.
 - Bit-exact reference model, its self-tests and the generated bench cases.
 - RTL of every unit at full size (16 lanes) and the top-level testbench,
   whose eleven runs agree with the model at 100%, with coverage and mutants
@@ -99,18 +122,19 @@ Closed:
   delay cells for the last hold misses), fill and GDS. Both modes are timed
   and repaired from the tree on.
 - Every check of the sign-off command and every check of the project's own,
-  on the database of release 1.0; the pending list is empty.
+  on the databases of release 1.0 and of its clean rebuild as release 1.0.1.
 - Hand-off views and the integration notes.
 
 Open, and known weaknesses:
 
-- Every flow stage that writes the slow and then the fast SPEF in one
-  session (route, each ECO pass, the fix stage) gives the flow a fast SPEF
-  at 0.786 of the extraction instead of 0.88, because `adjust_rc` scales by
-  its factor over the one before it ([runs/route-5.rst](runs/route-5.rst)).
-  The flow's fast-corner wires therefore read about 11% light; sign-off
-  extracts on its own and is not affected. The fix is in the flow settings,
-  which every stage reads, so it waits for the next whole rebuild.
+- In releases 1.0 and 1.0.1, every flow stage that writes the slow and then
+  the fast SPEF in one session (route, each ECO pass, the fix stage) gave
+  the flow a fast SPEF at 0.786 of the extraction instead of 0.88, because
+  `adjust_rc` scales by its factor over the one before it
+  ([runs/route-5.rst](runs/route-5.rst)). Sign-off extracts on its own and
+  was not affected. The flow settings on main reset the factor after each
+  corner, which takes effect with release 1.1's build.
+- The power goal of 13.0 mW is not met by any built release (pending).
 - The ECO passes' repair_timing times the nets it adds without parasitics
   (OpenROAD's EST-0027), which is why each pass leaves misses that the next
   one or the fix stage mends.
@@ -169,7 +193,9 @@ Other targets: `make synth`, `floorplan`, `pdn`, `place`, `scan`, `cts`,
 under `build/susak_cls/`), `make signoff` for every stage, the project's own
 checks and the whole sign-off run (`SIGNOFF_FLAGS=--record` writes
 `runs/signoff.csv`), `make scan-sim`, `make xcheck` and `make views-check`
-for the project's own checks, and `make bench` for the bench alone. A
+for the project's own checks, `make bench` for the bench alone, and
+`make power-estimate POWER_STAGE=cts` (or `final`) for the power on the
+bench workload before sign-off, from the activity of a sign-off run. A
 rebuild from a clean checkout to the end of `make signoff` took 2 h 58 min
 on eight threads in run release-1.0.1, beside other runs: 50 minutes to the
 end of the route, 1 h 36 min for the four ECO passes and the fix stage,
