@@ -290,6 +290,39 @@ fast.
      - die 2,005,177, 65.6%
      - +0.599, +4.851
      - +1.704, +5.195
+   * - cts-4 (:doc:`power-1`)
+     - 0f3127f
+     - tree stage with the buf_4 tree on release 1.0's scan database, 10.81 mW estimated
+     - -0.047
+     - -0.092
+     - +0.029 (slow +0.022)
+     - not routed
+     - not routed
+     - 1,172,815 (placement), 60%
+     - +0.916, +4.561
+     - +1.712, +4.888
+   * - route-6 (:doc:`power-1`)
+     - 0f3127f
+     - global route of cts-4, stopped in detailed routing
+     - -0.162
+     - -0.808
+     - -0.152 (slow -0.116), not repaired
+     - 0
+     - not routed
+     - wire 3,362,313 um
+     - +0.787, +4.497
+     - +2.145, +5.098
+   * - cts-5 (:doc:`power-1`)
+     - eaef873
+     - tree stage of the first whole build of release 1.1, 8.75 mW estimated
+     - +0.017
+     - 0
+     - +0.014 (slow -0.048)
+     - not routed
+     - not routed
+     - 1,171,514 (placement), 60%
+     - +0.972, +4.547
+     - +1.813, +4.930
 
 Other records:
 
@@ -303,5 +336,6 @@ Other records:
 - :doc:`signoff-5`: the fix stage's second round and the recorded sign-off run on the final layout (figures in ``signoff.csv``).
 - :doc:`route-5`: the clean rebuild, the three flow causes it showed (a weak gate into a long net, tree-buffer copies on a clock gate, ``adjust_rc`` in one session) and the runs eco-6, signoff-6 and eco-7.
 - :doc:`release-1`: release 1.0, the recorded sign-off run and the release run on eco-7.
-- :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit and its release run.
+- :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit, what each ECO pass mends, and its release run.
+- :doc:`power-1`: where release 1.0's power goes, the tree-stage power estimate and its calibration, the tree trials and the tree stage with the smaller tree.
 - ``route.png`` and ``congestion.png``: the routed layout of eco-7 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

@@ -140,3 +140,70 @@ name, so cells that the new tree adds take the activity of their driver,
 and 786 pins of cells that the tree stage holds and the final netlist does
 not (repair buffers) have none. No trial went through the route, the ECO
 or sign-off here.
+
+Global route with the new tree (route-6)
+----------------------------------------
+
+The route stage ran on that tree stage, with the crossing fix, at four
+threads. At global route, against release 1.0's route stage at the same
+point:
+
+=========================  =================  =================
+global route               release 1.0        new tree
+=========================  =================  =================
+overflow                   0                  0
+wire length                3,446,301 um       3,362,313 um
+setup, slow (TNS)          -0.279 (-2.355)    -0.162 (-0.808)
+hold, slow and fast        -0.034, -0.065     -0.116, -0.152
+stall, slow                1.074 ns           0.787 ns
+=========================  =================  =================
+
+Setup is better and hold worse before the ECO, which repairs hold. The run
+was stopped in detailed routing to give its cores to the first whole build
+of release 1.1 below, whose RTL differs.
+
+First whole build of release 1.1 (cts-5)
+----------------------------------------
+
+A whole build of commit eaef873 (the tree above and the five clock gates of
+review R22 with the resets of R23) started from synthesis at eight threads.
+Synthesis gave 34,822 cells with 180 clock gates and the same 5,831
+flip-flops. Its tree stage:
+
+.. code-block:: text
+
+   [INFO CTS-0036]  inserted 127 delay buffers
+   cts: round 1, 58 tree buffers sized up
+   clocks: clk late, registers: 5701 pins, insertion delay 1.806 to 3.019 ns, mean 2.468 ns, skew 1.213 ns
+   timing: slow: setup 0.017 ns, TNS 0.000 ns, hold -0.048 ns, stall 0.972 ns, broadcast 1.813 ns
+   timing: fast: setup 1.853 ns, TNS 0.000 ns, hold 0.014 ns, stall 4.547 ns, broadcast 4.930 ns
+
+Every SRAM clock pin is ahead of the register mean, by 0.15 ns (weight
+SRAM 1) to 1.00 ns (hit bank 3), within the bound of the specification's
+Clock tree section; the read paths' slack is judged after the route.
+
+Release 1.0's activity has no count for the new gates, and the new RTL
+renames much of the logic. The estimate was therefore run with each new
+gate's duty on the bench (counted in a simulation of the RTL: 0.003 to
+0.183) put on every pin of its clock subtree, from a copy of
+``flow/power_estimate.tcl`` with that one step added:
+
+.. code-block:: text
+
+   group                   cells   internal  switching    leakage   total mW
+   clock tree buffers       1721      1.556      1.991      0.001      3.547
+   clock gates               180      0.396      0.017      0.000      0.413
+   registers                5831      2.805      0.258      0.004      3.067
+   SRAMs                       7      0.536      0.000      0.001      0.537
+   delay cells               868      0.158      0.073      0.000      0.232
+   other logic             31680      0.384      0.564      0.003      0.951
+   total                              5.835      2.903      0.009      8.747
+   activity: 2196 buffer pins from their net's driver, 41355 pins without a count
+
+Scaled by 1.034, that is 9.0 mW against the goal of 13.0 mW. The 41,355
+pins without a count are logic whose names changed, and take the tool's
+default activity, so the other-logic figure is the least certain; it was
+0.82 mW in release 1.0. Sign-off's own power check on this build's final
+database, with a bench run of its own netlist, is what will judge the goal.
+The build had reached detailed routing when this record was written, and
+the session's end stops it.

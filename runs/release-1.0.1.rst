@@ -97,6 +97,37 @@ recorded figures equal those of release 1.0 line for line (runs/signoff.csv
 did not change). The lock check had nothing to compare in a clone outside
 the project's own folder.
 
+What each ECO pass mends
+------------------------
+
+The ECO passes and the fix stage took 1 h 36 min of the rebuild. Their own
+lines, slack after each step on the flow's SPEF:
+
+==========  =====================================  ======  ==============  ==========
+step        cells added or resized                 nets    setup slow      hold fast
+                                                   routed  (ns, TNS)       (ns)
+==========  =====================================  ======  ==============  ==========
+route                                                      -0.163, -1.115  -0.048
+pass 1      245: 135 buffers in 156 nets for       1,200   -1.100, -1.478  -0.103
+            slew and length, 2 resized, 69 hold
+            buffers
+pass 2      99: 30 buffers in 35 nets, 7 resized,  536     -0.163, -0.188  -0.026
+            6 pin swaps, 41 hold buffers
+pass 3      410: 8 buffers, 4 resized, 392 hold    2,148   +0.006, 0       -0.032
+            buffers
+pass 4      10, shift mode                         48      (shift mode)    (shift)
+fix stage   1 buffer for setup, 31 delay cells in          +0.090, 0       +0.030
+            two rounds
+==========  =====================================  ======  ==============  ==========
+
+Pass 1 mends the route's slew and length misses, and its new buffers,
+timed without parasitics (EST-0027), leave a setup miss of 1.1 ns that pass
+2 mends. Pass 3 is mostly hold at the fast corner. That corner's SPEF in
+these passes was 0.786 of the extraction instead of 0.88 (the ``adjust_rc``
+fault that release 1.1's flow fixes), so part of that hold repair answers a
+fast corner lighter than sign-off's. A route that left fewer slew and length
+misses would spare pass 1 most of its buffers and pass 2 most of its work.
+
 Release run
 -----------
 

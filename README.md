@@ -103,6 +103,12 @@ built or signed off. Its changes so far, judged at the tree stage in run
 - The flow's fast SPEF is written at 0.88 of the extraction in every stage
   (see below).
 
+A first whole build of commit eaef873 reached detailed routing in this
+session (run cts-5 in [power-1](runs/power-1.rst)). Its tree stage met
+setup (+0.017 ns at the slow corner) and estimates 9.0 mW scaled to
+sign-off, with the new gates' duty taken from a simulation of the RTL. No
+build of release 1.1 has reached the ECO, the views or sign-off.
+
 The power goal and the views stand in `signoff/pending` until release 1.1
 is built: the committed views are release 1.0.1's, so a `make signoff` on
 main fails the rebuilt check until release 1.1's views are committed.
