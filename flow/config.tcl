@@ -155,3 +155,42 @@ proc write_corner_spefs {dir names} {
     adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   }
 }
+
+# A top level's wire into an input pin is etched with the gate behind the pin, and only the top knows its length.
+# Each input whose net reaches a gate and no diode gets one beside that gate, and the abstract gives the top both
+# areas. The route stage adds them before routing, and the fix stage again for any net that a repair stage split
+# off the diode (ring_load and ring_rst_n in release 1.0). The reserved hit bits drive nothing and need none.
+proc add_input_diodes {block} {
+  set master [[$block getDataBase] findMaster $::antenna_cell]
+  set added 0
+  foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {[$term getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set load ""
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getMaster] eq $master} {
+        incr diodes
+      } elseif {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {$load eq "" || $diodes} {
+      continue
+    }
+    # Brackets are kept out of the name, since a SPEF reader takes them for a bus.
+    set name [string map {[ _ ] {}} [$term getName]]_diode
+    while {[$block findInst $name] ne "NULL"} {
+      append name _pin
+    }
+    set diode [odb::dbInst_create $block $master $name]
+    lassign [$load getLocation] x y
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr added
+  }
+  return $added
+}

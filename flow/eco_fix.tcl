@@ -102,6 +102,9 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   # SRAM PINS
   repair_sram_pins fix$round
 
+  # INPUT DIODES
+  puts "eco fix: [add_input_diodes $block] input diodes"
+
   # SETUP MISSES
   # On the worst path to each setup miss, the cell (not an SRAM) with the longest delay from its input to its output.
   # Where that output drives a net that spans more than setup_fix_span_um, a buffer at the driver takes the net's

@@ -24,34 +24,7 @@ set_routing_layers -signal $route_layer_min-$route_layer_max -clock $route_layer
 set_dont_use $dont_use
 
 # INPUT DIODES
-# A top level's wire into an input pin is etched with the gate of that input's port buffer behind it, and only
-# the top knows its length. A diode beside the buffer protects that gate, and the abstract gives the top both
-# areas. The reserved hit bits drive nothing and need none.
-set diode_master [[$block getDataBase] findMaster $antenna_cell]
-set diodes 0
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {[$term getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set load ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load [$iterm getInst]
-    }
-  }
-  if {$load eq ""} {
-    continue
-  }
-  # Brackets are kept out of the name, since a SPEF reader takes them for a bus.
-  set diode [odb::dbInst_create $block $diode_master [string map {[ _ ] {}} [$term getName]]_diode]
-  lassign [$load getLocation] x y
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diodes
-}
-puts "route: $diodes input diodes"
+puts "route: [add_input_diodes $block] input diodes"
 detailed_placement
 check_placement -verbose
 

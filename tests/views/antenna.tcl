@@ -115,6 +115,10 @@ foreach term [$block getBTerms] {
       lappend problems "[string tolower $kind] area $seen($kind), block $figure"
     }
   }
+  # The block protects every gate behind an input pin with a diode of its own.
+  if {[$term getIoType] eq "INPUT" && $gate > 0.0 && $diff == 0.0} {
+    lappend problems "gate without a diode"
+  }
   set verdict [expr {[llength $problems] ? "MISMATCH [join $problems {, }]" : ""}]
   if {[llength $problems]} {
     incr failures
@@ -128,6 +132,6 @@ if {$checked == 0} {
   fail "no signal pins in the block"
 }
 if {$failures} {
-  fail "$failures of $checked pins without matching antenna figures (see $out/antenna.rpt)"
+  fail "$failures of $checked pins without matching antenna figures or an input diode (see $out/antenna.rpt)"
 }
 puts "antenna check passed: $checked pins"

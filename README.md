@@ -147,10 +147,13 @@ Open, and known weaknesses:
 - The timing models leave out the block's 5% derates. The views check
   allows for that, and its BIST input setup figure passes with 0.6 ps to
   spare.
-- Two inputs, `ring_load` and `ring_rst_n`, have no diode on their pin's
-  net, because a repair stage after the input diodes put a buffer between
-  each pin and its diode. The abstract shows their gate without diffusion,
-  and the integration notes ask the top for a diode on each.
+- In releases 1.0 and 1.0.1, two inputs, `ring_load` and `ring_rst_n`,
+  have no diode on their pin's net, because a repair stage after the input
+  diodes put a buffer between each pin and its diode. The abstract shows
+  their gate without diffusion, and the integration notes ask the top for a
+  diode on each. The flow on main adds such diodes again in the fix stage,
+  and the views check now fails on an input gate without a diode, as it
+  does on release 1.0.1's database.
 
 ## Hand-off views
 
