@@ -491,6 +491,16 @@ clock pins came 0.39 ns (weight SRAM 1) to 1.33 ns (hit bank 2) ahead of the
 register mean, and the read paths kept at least 1.22 ns (weight SRAM 0) and
 the paths into the SRAMs at least 1.26 ns, within the bound.
 
+Release 1.0's tree was ``sg13g2_buf_16`` throughout and drew 13.1 of the
+block's 19.62 mW on the bench workload (run record power-1). From release
+1.1 the tree is built from ``sg13g2_buf_4`` with no wire buffers, and a tree
+buffer whose clock pins see more than 0.16 ns at the slow corner takes the
+next size at the tree stage, on placement estimates, and the ECO passes size
+again over 0.18 ns on extracted wires. The control registers that hold their value most cycles have clock
+gates of their own (review R22). At the tree stage of the first whole build
+of release 1.1 (run cts-5) every SRAM clock pin came 0.15 ns (weight SRAM 1)
+to 1.00 ns (hit bank 3) ahead of the register mean.
+
 Memories
 --------
 

@@ -309,7 +309,9 @@ estimate_parasitics -placement
 
 # CLOCK BUFFER SIZES
 # A tree buffer whose loads see a slow edge takes the next size, in rounds, since a larger buffer loads its parent
-# net more.
+# net more. Placement estimates miss the detours round the SRAMs (after the route of run cts-5 a delay buffer drove
+# 309 fF with a 0.49 ns edge), and the ECO passes size again on extracted wires. The same sizing at global route
+# stopped the route's repair_design with EST-0104 (inconsistent parasitics state).
 set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 for {set round 1} {$round <= 3} {incr round} {
   set resized 0

@@ -323,6 +323,17 @@ fast.
      - 1,171,514 (placement), 60%
      - +0.972, +4.547
      - +1.813, +4.930
+   * - route-7 (:doc:`power-1`)
+     - eaef873
+     - route of cts-5, extracted
+     - -0.137
+     - -0.562
+     - -0.063 (slow -0.094), not repaired
+     - 0
+     - 0 router violations
+     - (not measured)
+     - +1.222, +4.768
+     - +1.986, +5.284
 
 Other records:
 

@@ -205,5 +205,33 @@ pins without a count are logic whose names changed, and take the tool's
 default activity, so the other-logic figure is the least certain; it was
 0.82 mW in release 1.0. Sign-off's own power check on this build's final
 database, with a bench run of its own netlist, is what will judge the goal.
-The build had reached detailed routing when this record was written, and
-the session's end stops it.
+Its route stage (route-7), on the flow's extracted SPEF, against the route
+stage of the release 1.0.1 rebuild:
+
+==========================  =================  =================
+route stage                 release 1.0.1      release 1.1 build
+==========================  =================  =================
+setup, slow (TNS)           -0.163 (-1.115)    -0.137 (-0.562)
+hold, slow and fast         -0.022, -0.048     -0.094, -0.063
+stall, slow                 0.562 ns           1.222 ns
+clk registers, slow, late   2.383 to 3.073 ns  1.764 to 3.492 ns
+port registers, slow, late  0.486 ns           0.743 ns
+==========================  =================  =================
+
+The late end is the bias, product and accumulator registers of lanes 9 to
+14, behind a chain of seven delay buffers. One of them, ``delaybuf_14_clk``
+(``sg13g2_buf_4``), drives 309 fF of routed wire round an SRAM with a
+0.49 ns edge at the slow corner, which the placement estimate did not show:
+
+.. code-block:: text
+
+   3    0.309    0.494    0.427    1.734 ^ delaybuf_14_clk/X (sg13g2_buf_4)
+   1    0.015    0.072    0.372    2.106 ^ delaybuf_10_clk/X (sg13g2_buf_4)
+
+The ECO passes size such a buffer up (over 0.18 ns on extracted wires). The
+same sizing at global route, tried on this build's tree stage in a folder
+of its own, stopped the route's ``repair_design`` with ``EST-0104``
+(inconsistent parasitics state), with and without a new estimate and with
+the incremental route ended between them, so it is not in the flow. The
+build was in its first ECO pass when this record was written, and the
+session's end stops it.
