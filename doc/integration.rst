@@ -9,12 +9,13 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-The committed views are those of release 1.0 (run records route-5 and
-release-1), written by ``make views`` from its final database, which is the
-database of run eco-7. Every figure in these notes comes from that
-database. The release's ``make signoff`` ran the scan shift simulation, the
-reset simulation, the views check and the sign-off command on it, and all of
-them passed.
+The committed views are those of release 1.0.1 (run record
+release-1.0.1), written by ``make views`` from its final database, which
+equals release 1.0's (run eco-7, run records route-5 and release-1).
+Release 1.0.1 adds the pin antenna figures to the abstract. Every figure in
+these notes comes from that database. The releases' ``make signoff`` ran
+the scan shift simulation, the reset simulation, the views check and the
+sign-off command on it, and all of them passed.
 
 Hand-off views
 --------------
