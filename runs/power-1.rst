@@ -233,5 +233,8 @@ same sizing at global route, tried on this build's tree stage in a folder
 of its own, stopped the route's ``repair_design`` with ``EST-0104``
 (inconsistent parasitics state), with and without a new estimate and with
 the incremental route ended between them, so it is not in the flow. The
-build was in its first ECO pass when this record was written, and the
+build's first ECO pass ended at -0.289 ns of setup at the slow corner (TNS
+-0.388 ns) and -0.083 ns of hold at the fast corner, where the first pass of
+the release 1.0.1 rebuild ended at -1.100 ns (TNS -1.478 ns) and -0.103 ns.
+The build was in its second pass when this record was written, and the
 session's end stops it.

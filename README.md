@@ -103,12 +103,13 @@ built or signed off. Its changes so far, judged at the tree stage in run
 - The flow's fast SPEF is written at 0.88 of the extraction in every stage
   (see below).
 
-A first whole build of commit eaef873 reached its first ECO pass in this
+A first whole build of commit eaef873 reached its second ECO pass in this
 session (runs cts-5 and route-7 in [power-1](runs/power-1.rst)). Its tree
 stage met setup (+0.017 ns at the slow corner) and estimates 9.0 mW scaled
 to sign-off, with the new gates' duty taken from a simulation of the RTL,
-and its route came out at -0.137 ns before the ECO (release 1.0.1: -0.163
-ns) with no router marker. No build of release 1.1 has finished the ECO or
+its route came out at -0.137 ns before the ECO (release 1.0.1: -0.163 ns)
+with no router marker, and its first ECO pass at -0.289 ns (release 1.0.1:
+-1.100 ns). No build of release 1.1 has finished the ECO or
 reached the views or sign-off, and the flow has changed since (input diodes
 in the fix stage).
 
