@@ -88,7 +88,7 @@ total                                               178.1
    antenna check passed: 371 pins
    views check passed: 68 figures within their tolerance
    PASS  rebuilt      8 of 8 items passed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS susak_cls: 29 passed; not applicable: lock, frozen, levels, faults, record
 
@@ -140,11 +140,11 @@ clone, on the same commit, from 08:43 UTC:
          crossings, coverage, equiv, parasitics, electrical, corners, slack,
          constrained, clocks, exceptions, sdc, macros, routing, power, lvs,
          drc, ir, gatesim, rtl, mutants, goals, record (18 of 18 items passed)
-   N/A   lock (there is no ../shared/lock), frozen, levels, faults
+   N/A   lock (no locked copy beside the clone), frozen, levels, faults
    SIGNOFF PASS susak_cls: 30 passed; not applicable: lock, frozen, levels, faults
 
 It took 14.2 minutes. ``signoff run --only lock`` in the same clone, with
-the locked limits beside it, then passed (3 of 3 items). Release 1.0.1 is
+the locked files beside it, then passed (3 of 3 items). Release 1.0.1 is
 signed off, with the figures of release 1.0: setup +0.090 ns at the slow
 corner, hold +0.019 ns at the fast corner, 19.621 mW.
 
