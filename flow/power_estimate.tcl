@@ -162,5 +162,51 @@ lassign [lindex $slews end] worst pin
 set count_over [expr {[llength $slews] - [lsearch -real -index 0 -sorted -increasing -bisect $slews 0.150] - 1}]
 puts $report [format "register clock pin slew: worst %.1f ps at %s, %d of %d pins over 150 ps" \
   [expr {$worst * 1e3}] $pin $count_over [llength $slews]]
+
+# CLOCK INVENTORY
+# The clock network's cells by master, its nets with their wire and pin capacitance at this corner, the
+# delay cells and the block's cell area, for the records' before-and-after tables.
+set masters {}
+set clock_nets {}
+foreach inst [$block getInsts] {
+  if {![dict exists $clock_cells [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  dict incr masters [[$inst getMaster] getName]
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+      dict set clock_nets [[$term getNet] getName] 1
+    }
+  }
+}
+foreach port {clk ring_clk} {
+  dict set clock_nets [[[$block findBTerm $port] getNet] getName] 1
+}
+set wire_cap 0.0
+set pin_cap 0.0
+set scene [sta::cmd_scene]
+foreach name [dict keys $clock_nets] {
+  set net [get_nets $name]
+  set wire_cap [expr {$wire_cap + [$net wire_capacitance $scene max]}]
+  set pin_cap [expr {$pin_cap + [$net pin_capacitance $scene max]}]
+}
+puts $report "clock cells: [join [lmap master [lsort [dict keys $masters]] {format "%s %d" $master [dict get $masters $master]}] {, }]"
+puts $report [format "clock nets: %d, wire %.2f pF, pins %.2f pF" [dict size $clock_nets] \
+  [expr {$wire_cap * 1e12}] [expr {$pin_cap * 1e12}]]
+set delay_cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} {
+    continue
+  }
+  if {[string match sg13g2_dlygate* [$master getName]]} {
+    incr delay_cells
+  }
+  if {![$master isBlock]} {
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+puts $report [format "delay cells: %d; standard cell area %.0f um2, without fill and decap cells" $delay_cells $area]
 close $report
 puts [exec cat $out/power.rpt]
