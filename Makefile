@@ -40,7 +40,7 @@ VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
 .PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views views-check congestion \
-  signoff clean-flow power-estimate
+  signoff clean-flow power-estimate sram-paths
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -190,6 +190,10 @@ power-estimate:
 	POWER_DB=$(BUILD_DIR)/$(POWER_STAGE)/$(POWER_STAGE).odb POWER_PARASITICS=$(POWER_PARASITICS_$(POWER_STAGE)) \
 	  POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_OUT=$(BUILD_DIR)/power/$(POWER_STAGE) \
 	  $(OPENROAD_RUN) -log $(BUILD_DIR)/power/$(POWER_STAGE).log flow/power_estimate.tcl
+
+# Worst setup slack of each SRAM's read paths and of the paths into it, on the final database (Clock tree bound).
+sram-paths:
+	BUILD_DIR=$(BUILD_DIR) $(OPENROAD_RUN) -log $(BUILD_DIR)/sram_paths.log flow/sram_paths.tcl
 
 early: $(PLACE_DB)
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(PLACE_DB) --out $(BUILD_DIR)/early -j $(NUM_THREADS)

@@ -117,7 +117,6 @@ foreach inst [get_cells *] {
   set name [string map {\\ {}} [get_full_name $inst]]
   set cell [get_property $inst ref_name]
   set power [sta::instance_power $inst [sta::cmd_scene]]
-  puts $table [join [list $name $cell {*}$power] \t]
   if {[dict exists $clock_cells $name]} {
     set group [expr {[string match *slgcp* $cell] ? "clock gates" : "clock tree buffers"}]
   } elseif {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
@@ -129,6 +128,7 @@ foreach inst [get_cells *] {
   } else {
     set group "other logic"
   }
+  puts $table [join [list $name $cell $group {*}$power] \t]
   set sums [expr {[dict exists $groups $group] ? [dict get $groups $group] : {0 0 0 0 0}}]
   dict set groups $group [lmap sum $sums value [list 1 {*}$power] {expr {$sum + $value}}]
 }
