@@ -9,13 +9,15 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-The committed views are those of release 1.0.1 (run record
-release-1.0.1), written by ``make views`` from its final database, which
-equals release 1.0's (run eco-7, run records route-5 and release-1).
-Release 1.0.1 adds the pin antenna figures to the abstract. Every figure in
-these notes comes from that database. The releases' ``make signoff`` ran
-the scan shift simulation, the reset simulation, the views check and the
-sign-off command on it, and all of them passed.
+The committed views are those of release 1.1's first build (run cand-1,
+run record release-1.1), written by ``make views`` from its final database.
+Release 1.1 keeps the outline, the pins and the function of release 1.0 and
+brings a smaller clock tree and five more clock gates, which change the
+timing models, the insertion delays and the abstract's antenna figures.
+Every figure in these notes comes from that database unless a release is
+named. Its ``make signoff`` ran the scan shift simulation, the reset
+simulation, the views check and the sign-off command on it, and all of them
+passed.
 
 Hand-off views
 --------------
@@ -54,7 +56,7 @@ south edges.
 
 Every signal pin is a 0.2 um wide, 1.0 um deep rectangle on the die edge.
 Positions are pin centres in um along the edge, from the committed pin order
-file of release 1.0.
+file, which has not changed since release 1.0.
 
 =====  ======  ============================================  ==================  =====
 edge   layer   pins, in order along the edge                 span (um)           pitch
@@ -79,10 +81,11 @@ south  Metal2  ``scan_en``, ``scan_mode``,                   x 491.04 to 960.48 
 
 The LEF abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole
 block and leaves TopMetal2 free. ``clk`` and ``ring_clk`` are marked as clock
-pins. The clock pins load the top with 0.141 pF (``clk``) and 0.142 pF
-(``ring_clk``) at the slow corner (the release's slow timing model), since
-each drives two ``sg13g2_buf_16``, the root buffer of its tree and the first
-buffer of a delay chain.
+pins. The clock pins load the top with 0.113 pF (``clk``) and 0.109 pF
+(``ring_clk``) at the slow corner (the slow timing model). Each pin drives
+the root buffer of its tree (``sg13g2_buf_8`` for ``clk``, ``sg13g2_buf_4``
+for ``ring_clk``), the first ``sg13g2_buf_4`` of a delay chain and a diode,
+over the wire from the south or north edge.
 
 Bits 31 to 27 of each ``hitN_data`` are reserved and not read inside the
 block. The top must still drive them, because the pins have no gate behind
@@ -107,12 +110,13 @@ macro grid, with no TopMetal1 of the top's own over the block. TopMetal2 is
 left entirely to the top.
 
 Static IR drop is limited to 3% per rail over the whole chip, and the drops
-of the two levels add. In the sign-off run of release 1.0 the block's own
-drop was 0.148% on VDD (1.77 mV) and 0.133% on VSS (1.60 mV), with ideal
-supplies on its TopMetal1 straps. The top's grid may therefore drop at most
-2.852% on VDD and 2.867% on VSS from its bumps to the straps of each
-instance. The block drew 19.62 mW on the bench workload at the typical
-corner in the same run, so four instances draw about 78 mW.
+of the two levels add. In the sign-off run of release 1.1's first build the
+block's own drop was 0.075% on VDD (0.90 mV) and 0.084% on VSS (1.01 mV),
+with ideal supplies on its TopMetal1 straps. The top's grid may therefore
+drop at most 2.925% on VDD and 2.916% on VSS from its bumps to the straps of
+each instance. The block drew 9.38 mW on the bench workload at the typical
+corner in the same run (release 1.0: 19.62 mW), so four instances draw
+about 37.5 mW.
 
 Clocks
 ------
@@ -128,33 +132,39 @@ The port budgets count from the clock edge at the block's reference register
 tree must therefore deliver each clock to the macro pin one insertion delay
 ahead of its own registers that talk to the block. Insertion delays are from
 an ideal edge at the pin, early and late with the 5% derates, from ``make
-views`` on the database of release 1.0 (the committed ``.insertion`` files):
+views`` (the committed ``.insertion`` files). Release 1.1's tree reaches the
+reference registers 0.04 to 0.24 ns earlier than release 1.0's, so a top
+balanced to release 1.0 must be balanced again:
 
 =========  =======  ==================  ==================
 clock      corner   reference (ns)      register mean (ns)
 =========  =======  ==================  ==================
-clk        slow     2.265 to 2.503      2.319
-clk        typical  1.441 to 1.593      1.507
-clk        fast     0.998 to 1.104      1.054
-ring_clk   slow     0.941 to 1.040      1.005
-ring_clk   typical  0.630 to 0.696      0.669
-ring_clk   fast     0.447 to 0.494      0.477
+clk        slow     2.044 to 2.259      2.170
+clk        typical  1.352 to 1.494      1.347
+clk        fast     0.862 to 0.953      0.874
+ring_clk   slow     0.902 to 0.997      0.955
+ring_clk   typical  0.576 to 0.637      0.605
+ring_clk   fast     0.389 to 0.429      0.407
 =========  =======  ==================  ==================
+
+The reference register of ``clk`` is ``u_bist_mux.read_word_q[0]`` at the
+slow corner and ``u_bist_mux.g_sram[1].addr[0]`` at the typical and fast
+corners.
 
 The timing models also carry the earliest and latest clock pin of the block
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The early end of
 ``clk`` is the SRAM clock pins, which are kept ahead of the registers on
-purpose (Susak-CLS specification, Clock tree). On the database of release
-1.0 the registers of ``clk`` reach their clock 2.37 to 3.11 ns after the pin
-at the slow corner with derates, and its port registers 2.45 to 2.89 ns
-(flow report). Sign-off held the port registers of ``clk`` within 0.172 ns
-of the mean and those of ``ring_clk`` within 0.054 ns at the slow corner.
+purpose (Susak-CLS specification, Clock tree). The registers of ``clk``
+reach their clock 1.70 to 3.51 ns after the pin at the slow corner with
+derates, and its port registers 1.94 to 2.91 ns (flow report; release 1.0:
+2.37 to 3.11 and 2.45 to 2.89 ns). Sign-off held the port registers of
+``clk`` within 0.398 ns of the mean and those of ``ring_clk`` within
+0.045 ns at the slow corner.
 
 A slower edge at the pin than an ideal one adds to these figures. With the
 edge of ``sg13g2_buf_4`` (0.24 ns at the slow corner) the reference register
-of ``clk`` is reached 0.08 ns later on the early path and 0.09 ns later on the
-late path, and 0.02 ns later at the fast corner (``make views-check`` on the
-release 1.0 database). The top's tree should drive the clock pins with a sharp
+of ``clk`` is reached 0.07 ns later on the early path and 0.08 ns later on the
+late path, and 0.02 ns later at the fast corner (``make views-check``). The top's tree should drive the clock pins with a sharp
 edge and count that delay in its balance.
 
 Resets and start-up
@@ -206,23 +216,23 @@ by the budget. Every output may change from 0 ns after the reference edge and
 is stable by the period less the budget, which leaves the budget to the top.
 The block was timed with ``sg13g2_buf_4`` on every input, 20 fF on every
 output, 0.22 ns setup and 0.05 ns hold uncertainty and 5% derates. The last
-two columns are the block's own slack at its ports on the release 1.0
-database (``make views-check`` in the release's ``make signoff``, the
-block's session with its own SPEF), worst setup at the slow corner and worst
-hold at the fast corner.
+two columns are the block's own slack at its ports (``make views-check`` in
+the ``make signoff`` of release 1.1's first build, the block's session with
+its own SPEF), worst setup at the slow corner and worst hold at the fast
+corner.
 
 =====  ====================================  =========  =========  ========
 edge   ports                                 budget     setup      hold
                                              (ns)       slow (ns)  fast (ns)
 =====  ====================================  =========  =========  ========
-west   ``hitN_valid``, ``hitN_data`` in      2.9        +1.856     +0.200
-west   ``hitN_ready`` out                    2.9        +0.520     +0.251
-east   ``frag_ready`` in                     3.6        +0.208     +0.243
-east   ``frag_valid``, ``frag_data`` out     3.6        +0.207     +0.155
-north  ``ring_din``, ``ring_load`` in        11         +10.147    +0.237
-north  ``ring_dout`` out                     11         +12.622    +0.346
-south  BIST inputs                           3.6        +1.064     +0.252
-south  ``bist_dout`` out                     3.6        +2.462     +0.092
+west   ``hitN_valid``, ``hitN_data`` in      2.9        +1.973     +0.214
+west   ``hitN_ready`` out                    2.9        +0.190     +0.311
+east   ``frag_ready`` in                     3.6        +0.731     +0.100
+east   ``frag_valid``, ``frag_data`` out     3.6        +0.131     +0.274
+north  ``ring_din``, ``ring_load`` in        11         +9.792     +0.232
+north  ``ring_dout`` out                     11         +12.513    +0.380
+south  BIST inputs                           3.6        +1.422     +0.232
+south  ``bist_dout`` out                     3.6        +2.209     +0.150
 =====  ====================================  =========  =========  ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded to one core period.
@@ -237,23 +247,22 @@ test top (``tests/cases/views/``) that wires every port of one instance to its
 own ports, timed once in OpenSTA on the Liberty and once in OpenROAD on the
 LEF and the Liberty, with the block's own clocks, drivers, loads and port
 delays. ``make views-check`` compares its port slack, moved by the insertion
-delay above, with the block's own figures at the slow and fast corners. On
-the release 1.0 database (``make views-check`` in the release's ``make
-signoff``) both tools gave the same figures, and all 68 compared figures were
-within their tolerance:
+delay above, with the block's own figures at the slow and fast corners. In
+the ``make views-check`` of release 1.1's first build both tools gave the
+same figures, and all 68 compared figures were within their tolerance:
 
-- outputs agree within 0.021 ns at the slow corner and 0.005 ns at the fast
+- outputs agree within 0.027 ns at the slow corner and 0.005 ns at the fast
   corner, setup and hold
-- inputs read better on the model than in the block, by 0.07 to 0.26 ns at
-  the slow corner and 0.03 to 0.10 ns at the fast corner, which is the
+- inputs read better on the model than in the block, by 0.07 to 0.23 ns at
+  the slow corner and 0.03 to 0.09 ns at the fast corner, which is the
   derate that the model leaves out
-- ``hitN_ready`` hold reads 2.08 ns (slow) and 0.80 ns (fast) better on the
+- ``hitN_ready`` hold reads 1.64 ns (slow) and 0.58 ns (fast) better on the
   model, because the model has one arc per output, the latest, and the
   earliest path to ``hitN_ready`` is much shorter
 
-The largest input difference is setup at the BIST inputs at the slow corner,
-0.2597 ns against the check's tolerance of 0.2603 ns. The top must therefore
-keep 0.26 ns at the slow corner and 0.11 ns at the fast corner beyond what the
+The largest input difference is setup at the ring inputs at the slow corner,
+0.225 ns against the check's tolerance of 0.236 ns. The top must therefore
+keep 0.23 ns at the slow corner and 0.09 ns at the fast corner beyond what the
 models show at the block's inputs, and take the hold figure of ``hitN_ready``
 from the table above, or time the instances flat with the netlist, the SDC and
 the SPEF views. The block's internal derates are in neither the Liberty nor
@@ -271,15 +280,16 @@ instance). Every instance then takes its frame as a command and loads its
 response in its place.
 
 The budgets leave 3 ns of the 25 ns period for the wire from one instance to
-the next. The block itself leaves far more. On the release 1.0 database
-``ring_dout`` settled 1.16 ns after the reference edge at the slow corner,
-and the ring inputs were needed by 21.15 ns (``ring_load``, the later of the
-two). Hold is the tighter side. At the fast corner ``ring_dout`` changed no
-earlier than 0.40 ns after the reference edge, and the ring inputs could
-change from 0.24 ns before it. The ``ring_clk`` of an instance may therefore
-reach its reference register up to about 0.6 ns, plus the wire delay, after
+the next. The block itself leaves far more.
+``ring_dout`` settles 1.27 ns after the reference edge at the slow corner,
+and the ring inputs are needed by 20.79 ns (``ring_load``, the later of the
+two). Hold is the tighter side. At the fast corner ``ring_dout`` changes no
+earlier than 0.43 ns after the reference edge, and the ring inputs may
+change from 0.23 ns before it. The ``ring_clk`` of an instance may therefore
+reach its reference register up to about 0.65 ns, plus the wire delay, after
 that of the instance that feeds it. These figures follow from the port slack
-of ``make views-check`` in the release's ``make signoff``.
+of ``make views-check`` in the ``make signoff`` of release 1.1's first
+build.
 
 Scan and test
 -------------
@@ -305,10 +315,12 @@ out in parallel. A chain that crosses from one instance to another needs the
 same clock on both ends, so chain 8 joins only other ``ring_clk`` chains, and
 the top's own hold check must cover each such hop.
 
-Release 1.0's sign-off run met hold in shift mode with the tester's inputs
-changing at the reference edge (``-min 0``). At the fast corner
-``scan_in[0]`` had 0.331 ns of hold slack, and the tightest scan input,
-``scan_in[4]``, 0.111 ns.
+Sign-off met hold in shift mode with the tester's inputs changing at the
+reference edge (``-min 0``), in release 1.1's first build as in release 1.0,
+whose sign-off run gave ``scan_in[0]`` 0.331 ns of hold slack at the fast
+corner and the tightest scan input, ``scan_in[4]``, 0.111 ns. Release 1.1's
+per-port figures were not written out; its worst hold in either mode is
++0.033 ns.
 
 SRAM BIST port
 --------------
@@ -338,18 +350,17 @@ Physical integration
   ==============================  =====  ===========================================
   pins                            count  figures
   ==============================  =====  ===========================================
-  inputs with a diode             206    gate of the port buffer, 2.0154 um2
+  inputs with a diode             208    gate of the port buffer, 2.0154 um2
                                          diffusion of one ``sg13g2_antennanp``
-  ``ring_load``, ``ring_rst_n``   2      gate only (0.7254 and 0.3146 um2)
   reserved hit bits               20     pin metal only
   outputs                         143    diffusion of the driving cell
   ==============================  =====  ===========================================
 
   The flow puts its input diodes on the pin's net before the repair stages,
-  and a later repair put a buffer between ``ring_load`` and ``ring_rst_n``
-  and their diodes, so those two pins see a gate and no diode. The top must
-  therefore put a diode on each of those two nets. It also protects its own
-  gates that a block output drives, since the block's drivers are the only
+  and again in its fix stage on any input net that a repair split from its
+  diode. In releases 1.0 and 1.0.1 ``ring_load`` and ``ring_rst_n`` had no
+  diode and needed one from the top; from release 1.1 every input has its
+  own. The top protects its own gates that a block output drives, since the block's drivers are the only
   diffusion there. The abstract gives no cut areas and no side areas. Its
   metal areas count the block's wire on the pin's layer only, since the top's
   wire meets the pin on that layer. The top checks the merged GDS with the

@@ -499,7 +499,14 @@ next size at the tree stage, on placement estimates, and the ECO passes size
 again over 0.18 ns on extracted wires. The control registers that hold their value most cycles have clock
 gates of their own (review R22). At the tree stage of the first whole build
 of release 1.1 (run cts-5) every SRAM clock pin came 0.15 ns (weight SRAM 1)
-to 1.00 ns (hit bank 3) ahead of the register mean.
+to 1.00 ns (hit bank 3) ahead of the register mean. On its final database (run cand-1, flow report, slow corner) the
+registers spread over 1.81 ns (1.70 to 3.51 ns, mean 2.49 ns) and the port
+registers over 0.97 ns, sign-off held the port registers of ``clk`` within
+0.398 ns of the mean (limit 0.5 ns), the SRAM clock pins came 0.24 ns
+(weight SRAM 0) to 1.16 ns (reorder SRAM) ahead of the register mean, the
+read paths kept at least 0.734 ns (weight SRAM 0) and the paths into the
+SRAMs at least 0.125 ns (reorder SRAM ``A_MEN``), within the bound
+(``make sram-paths``).
 
 Memories
 --------

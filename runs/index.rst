@@ -334,6 +334,17 @@ fast.
      - (not measured)
      - +1.222, +4.768
      - +1.986, +5.284
+   * - cand-1 (:doc:`release-1.1`)
+     - 8a9a431
+     - first whole build of release 1.1 from an empty folder, four ECO passes and the fix stage; sign-off 9.38 mW, SIGNOFF PASS with its views committed
+     - +0.055
+     - 0
+     - +0.035 (slow +0.033)
+     - 0
+     - 0 DRC, 0 router markers
+     - 737,209 (sign-off)
+     - +1.288, +4.769
+     - +1.886, +5.229
 
 Other records:
 
@@ -349,4 +360,5 @@ Other records:
 - :doc:`release-1`: release 1.0, the recorded sign-off run and the release run on eco-7.
 - :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit, what each ECO pass mends, and its release run.
 - :doc:`power-1`: where release 1.0's power goes, the tree-stage power estimate and its calibration, the tree trials and the tree stage with the smaller tree.
-- ``route.png`` and ``congestion.png``: the routed layout of eco-7 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`release-1.1`: the first whole build of release 1.1 (cand-1), its sign-off, the before-and-after table against release 1.0.1, what each ECO pass mends and the views' insertion delays.
+- ``route.png`` and ``congestion.png``: the routed layout of cand-1 (release 1.1) and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
