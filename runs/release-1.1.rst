@@ -57,7 +57,7 @@ ECO pass 2 (functional)                   12:43:10  25.0
 ECO pass 3 (functional)                   13:08:56  25.8
 ECO pass 4 (shift)                        13:22:48  13.9
 fix stage, with both modes' reports       13:37:08  14.3
-finish, GDS, views and project checks     about 13:44  7
+finish, GDS, views and project checks     13:44     about 7
 sign-off command (DRC the last to end)    14:08:45  24.6
 total                                               198
 ========================================  ========  ===========
