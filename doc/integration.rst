@@ -316,11 +316,28 @@ same clock on both ends, so chain 8 joins only other ``ring_clk`` chains, and
 the top's own hold check must cover each such hop.
 
 Sign-off met hold in shift mode with the tester's inputs changing at the
-reference edge (``-min 0``), in release 1.1's first build as in release 1.0,
-whose sign-off run gave ``scan_in[0]`` 0.331 ns of hold slack at the fast
-corner and the tightest scan input, ``scan_in[4]``, 0.111 ns. Release 1.1's
-per-port figures were not written out; its worst hold in either mode is
-+0.033 ns.
+reference edge (``-min 0``). In release 1.1's first build (run cand-1), the
+shift-mode hold slack of each scan input at the fast corner, where it is least, is:
+
+=================  =========  ====================================================
+input              slack, ns  first register
+=================  =========  ====================================================
+``scan_in[5]``     0.106      ``u_reorder_buffer.skid1_word[44]``
+``scan_in[1]``     0.112      ``u_mac_sequencer.at_word[5]``
+``scan_in[8]``     0.139      ``u_config_ring.cmd_word[33]``
+``scan_in[2]``     0.215      ``g_link[2].u_intake.descriptor_ptr[6]``
+``scan_in[0]``     0.217      ``g_link[0].u_intake.port_word[4]``
+``scan_in[7]``     0.228      ``u_mac_sequencer.g_lane[4].u_lane.accumulator[20]``
+``scan_in[6]``     0.246      ``u_mac_sequencer.u_requantizer.slice_sum[62]``
+``scan_in[3]``     0.275      ``u_reorder_buffer.g_valid[14].bits[12]``
+``scan_in[4]``     0.325      ``u_mac_sequencer.u_window.stored[8]``
+=================  =========  ====================================================
+
+At the typical corner the tightest is ``scan_in[1]`` at 0.198 ns, and at the
+slow corner ``scan_in[1]`` at 0.352 ns. ``scan_in[8]`` is timed against
+``ring_clk``, the others against ``clk``. In release 1.0 the tightest was
+``scan_in[4]`` at 0.111 ns. The worst hold slack of either mode in release
+1.1 is +0.033 ns, between registers.
 
 SRAM BIST port
 --------------
