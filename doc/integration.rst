@@ -17,7 +17,9 @@ timing models, the insertion delays and the abstract's antenna figures.
 Every figure in these notes comes from that database unless a release is
 named. Its ``make signoff`` ran the scan shift simulation, the reset
 simulation, the views check and the sign-off command on it, and all of them
-passed.
+passed. The clean rebuild of the release commit (run release-1.1) gave the
+same final database byte for byte and the same views, and passed the
+release run.
 
 Hand-off views
 --------------

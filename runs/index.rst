@@ -345,6 +345,17 @@ fast.
      - 737,209 (sign-off)
      - +1.288, +4.769
      - +1.886, +5.229
+   * - release-1.1 (:doc:`release-1.1`)
+     - 8a9a431
+     - clean rebuild of commit 05b52a7 to sign-off, recorded, and the release run; the same database as cand-1, SIGNOFF PASS under the release bars, 9.38 mW
+     - +0.055
+     - 0
+     - +0.035 (slow +0.033)
+     - 0
+     - DRC 0, LVS clean
+     - 737,209 (sign-off)
+     - +1.288, +4.769
+     - +1.886, +5.229
 
 Other records:
 
@@ -360,5 +371,5 @@ Other records:
 - :doc:`release-1`: release 1.0, the recorded sign-off run and the release run on eco-7.
 - :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit, what each ECO pass mends, and its release run.
 - :doc:`power-1`: where release 1.0's power goes, the tree-stage power estimate and its calibration, the tree trials and the tree stage with the smaller tree.
-- :doc:`release-1.1`: the first whole build of release 1.1 (cand-1), its sign-off, the before-and-after table against release 1.0.1, what each ECO pass mends and the views' insertion delays.
+- :doc:`release-1.1`: release 1.1, its first whole build (cand-1) and sign-off, the clean rebuild of its commit and the release run (release-1.1), the before-and-after table against release 1.0.1, what each ECO pass mends and the views' insertion delays.
 - ``route.png`` and ``congestion.png``: the routed layout of cand-1 (release 1.1) and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

@@ -1,15 +1,15 @@
-Run release-1.1: the first whole build of release 1.1
-=====================================================
+Run release-1.1: release 1.1
+============================
 
 Release 1.1 brings the power on the bench workload below 13.0 mW with every
 target of release 1.0 kept (:doc:`power-1` for the measurement and the tree
-stage trials). This record covers its first whole build, whose views and
-figures are committed. The clean rebuild of the committed views' commit and
-the release run are still to run, in a session of their own, and are not
-recorded here.
+stage trials). This record covers its first whole build (run cand-1), whose
+views and figures are committed, and the clean rebuild of the committed
+views' commit with the release run (run release-1.1), which gave the same
+database and SIGNOFF PASS under the release bars.
 
-What was run
-------------
+First whole build (cand-1)
+--------------------------
 
 Commit 8a9a431 was checked out into a folder of its own with an empty build
 folder, and ``make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` built every
@@ -61,6 +61,79 @@ finish, GDS, views and project checks     13:44     about 7
 sign-off command (DRC the last to end)    14:08:45  24.6
 total                                               198
 ========================================  ========  ===========
+
+Clean rebuild (release-1.1)
+---------------------------
+
+Commit 05b52a7 holds the committed views and recorded figures of cand-1. Its
+RTL, constraints, flow stages and sign-off configuration equal those of
+8a9a431, apart from the pending list, now empty, and two report targets
+outside the build (``make sram-paths`` and the clock network lines of
+``make power-estimate``).
+A clean clone of it, with ``build/`` linked to an empty folder, ran ``make
+signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` from 15:33 UTC, beside no
+other run:
+
+========================================  ========  ===========
+stage                                     ended     minutes
+========================================  ========  ===========
+synthesis to the tree stage               15:38:39  5.6
+global and detailed route                 16:29:20  50.7
+ECO pass 1 (functional)                   16:51:48  22.5
+ECO pass 2 (functional)                   17:14:39  22.9
+ECO pass 3 (functional)                   17:38:07  23.5
+ECO pass 4 (shift)                        17:51:56  13.8
+fix stage, with both modes' reports       18:06:44  14.8
+finish, GDS, views and project checks     18:12:33  5.8
+sign-off command (DRC 24.9 min of it)     18:37:32  25.0
+total                                               184.5
+========================================  ========  ===========
+
+.. code-block:: text
+
+   9 passed, 0 failed                    (make scan-sim)
+   4 passed, 0 failed                    (make xcheck)
+   antenna check passed: 371 pins
+   views check passed: 68 figures within their tolerance
+   PASS  rebuilt      8 of 8 items passed
+   N/A   lock         (no locked copy beside the clone, so nothing was compared)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=34815 ... cell_area_um2=7.3721e+05 wire_length_um=2.7732e+06 power_mw=9.3841 period_ns=7.27 setup_slack_ns=0.055313 hold_slack_ns=0.033359 ...
+   SIGNOFF PASS susak_cls: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+The rebuild repeated the first build exactly. Every stage's log (tree,
+route, the four ECO passes, the fix stage and both modes' reports) equals
+cand-1's line for line apart from run times and memory; the final database
+and DEF are byte for byte the same files; the GDS differs only in the dates
+of its library and structure headers (compared record by record with those
+dates left out); the built views equal the committed ones (rebuilt, 8 of 8,
+and ``cmp`` on each file); and ``runs/signoff.csv`` did not change. It took
+3 h 04 min against cand-1's 3 h 18 min, the ECO passes 1 to 3 about 11
+minutes less in all. The lock check had nothing to compare in a clone
+outside the project's own folder.
+
+Release run
+-----------
+
+``signoff run signoff/susak_cls.toml --release -j 8 --out
+build/signoff/release`` followed in the same clone, on the same commit, from
+18:37 UTC, and took 15.0 minutes:
+
+.. code-block:: text
+
+   PASS  rebuilt, design, size, placement, structure, bench, antenna, grid,
+         crossings, coverage, equiv, parasitics, electrical, corners, slack,
+         constrained, clocks, exceptions, sdc, macros, routing, power, lvs,
+         drc, ir, gatesim, rtl, mutants, goals, record (18 of 18 items passed)
+   N/A   lock (no locked copy beside the clone), frozen, levels, faults
+   figures: ... power_mw=9.3841 period_ns=7.27 setup_slack_ns=0.055313 hold_slack_ns=0.033359 ...
+   SIGNOFF PASS susak_cls: 30 passed; not applicable: lock, frozen, levels, faults
+
+``signoff lock`` and ``signoff run --only lock`` from the project's own
+folder, whose locked files and pending list equal the release commit's,
+then passed (3 of 3 items). Release 1.1 is signed off: power 9.3841 mW
+against the goal of 13.0, setup +0.055 ns at the slow corner, hold
++0.033 ns.
 
 Before and after
 ----------------
@@ -196,12 +269,18 @@ Noticed and left alone
 ----------------------
 
 - The incremental global route of the fix stage wrote its congestion report
-  (vertical congestion at two BIST clock nets) to a file named by a control
-  character in the working folder instead of the file that
-  ``-congestion_report_file`` names. The report was read there and showed no
-  overflow. The flow was not changed before the release's rebuild.
+  to a file named by a control character in the working folder instead of
+  the file that ``-congestion_report_file`` names, in both builds. The file
+  holds one entry: vertical congestion in one 7.2 um cell of the routing grid
+  at (741.6, 842.4) um, capacity 7 against a usage of 201, between the clock
+  nets ``clknet_3_3_0_u_bist_mux.g_sram[5].sram_clk`` and
+  ``clknet_0_u_mac_sequencer.u_window.g_fill_row[0].row_clk``, on a layer
+  given as ``-``. A usage of 201 in one cell can't stand after a clean
+  detailed route; the detailed route after it ended with no violation, and
+  sign-off's routing and DRC checks passed. Where the figure comes from was
+  not traced (an earlier version of this record said the file showed no
+  overflow, which was wrong). The flow was not changed before the release's
+  rebuild.
 - Register skew of 1.81 ns and 458 more delay cells than release 1.0.1:
   cloning the widest clock gates by region would shorten the deepest gated
   branches; not tried.
-- The clean rebuild of the committed views' commit and ``signoff run
-  signoff/susak_cls.toml --release`` have not run.

@@ -34,14 +34,18 @@ eco-7, built from an empty build folder (run records
 [route-5](runs/route-5.rst) and [release-1](runs/release-1.rst)), with its
 figures from its recorded sign-off run on commit 9ff5552; the clean rebuild
 of release 1.0.1 on commit 29fb657 gave every one of them again
-([release-1.0.1](runs/release-1.0.1.rst)). The release 1.1 candidate is the
-first whole build of commit 8a9a431 from an empty build folder (run cand-1,
-[release-1.1](runs/release-1.1.rst)); its figures come from `make signoff
-NUM_THREADS=8 SIGNOFF_FLAGS=--record` on that database with its views
-committed (commit ead7c1d, figures in `runs/signoff.csv`), unless another
-run is named.
+([release-1.0.1](runs/release-1.0.1.rst)). Release 1.1 is the first whole
+build of commit 8a9a431 from an empty build folder (run cand-1), whose views
+and recorded figures were committed (`runs/signoff.csv`); the clean rebuild
+of the release commit 05b52a7 from an empty build folder (run release-1.1)
+gave the same final database byte for byte, the same views and the same
+recorded figures, and passed the release run
+([release-1.1](runs/release-1.1.rst)). Release 1.1's figures below come
+from the recorded `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` on
+that database, commit 8a9a431's build with its views committed, which the
+rebuild of commit 05b52a7 repeated, unless another run is named.
 
-| target | specification | release 1.1 candidate (cand-1) | release 1.0 | run |
+| target | specification | release 1.1 (cand-1, release-1.1) | release 1.0 | run |
 |---|---|---|---|---|
 | window cycles x lanes | at most 3,200 | 189 x 16 = 3,024 | the same | bench, goals |
 | bench agreement with the model | 100% | 100% in all 11 runs | the same | bench |
@@ -69,16 +73,14 @@ run is named.
 
 ## Status
 
-The release 1.1 candidate is signed off on its first build: `make signoff
-NUM_THREADS=8 SIGNOFF_FLAGS=--record` on the final database of the first
-whole build of commit 8a9a431, with that build's views committed, gave
-SIGNOFF PASS with 30 checks passed (lock, rebuilt and goals among them)
-and every project check passing. The same database had first given SIGNOFF
-FAIL in that build's own `make signoff`, only because the committed views
-were release 1.0.1's (rebuilt, pending) and the power row of the pending
-list had no miss left to cover (goals); the views were then committed and
-the pending list emptied. Against release 1.0.1 (the table in
-[release-1.1](runs/release-1.1.rst)):
+Release 1.1 is signed off. Its commit, 05b52a7, rebuilt from a clean
+checkout with an empty build folder, gave SIGNOFF PASS in `make signoff
+NUM_THREADS=8 SIGNOFF_FLAGS=--record` (rebuilt 8 of 8, the recorded figures
+unchanged) and in `signoff run signoff/susak_cls.toml --release` (30 checks,
+nothing open), in run [release-1.1](runs/release-1.1.rst). The rebuild gave
+the same final database, byte for byte, as the first build of the release
+(run cand-1), whose views and figures are committed. Against release 1.0.1
+(the table in [release-1.1](runs/release-1.1.rst)):
 
 - Power on the bench workload fell from 19.62 to 9.38 mW, the clock tree's
   share from 13.10 to 4.09 mW. The tree is built from `sg13g2_buf_4` with no
@@ -95,19 +97,12 @@ the pending list emptied. Against release 1.0.1 (the table in
   and the fix stage adds a diode to an input net that a repair split from its
   diode, so every input of the abstract now has one.
 
-Release 1.1 is not yet released: its commit with the committed views
-(ead7c1d or a later commit that changes no build input) is still to be
-rebuilt from a clean checkout with an empty build folder by `make signoff`,
-and `signoff run signoff/susak_cls.toml --release` is still to run on that
-rebuild; the rebuilt and record checks then hold it to this build. Until
-then, release 1.0.1 (commit 29fb657) is the signed-off release; it rebuilds
-from its own commit, since main's views are now release 1.1's.
-
-Release 1.0.1 is signed off. It keeps the layout and every figure of
-release 1.0 and corrects its hand-off: the LEF abstract carries each signal
-pin's antenna figures, written by `make views` (`flow/lef_antenna.py`) and
-held by the views check. Its commit, 29fb657, rebuilt from a clean checkout
-with an empty build folder, gave SIGNOFF PASS in `make signoff NUM_THREADS=8
+Release 1.0.1 (commit 29fb657) stays signed off and rebuilds from its own
+commit, since main's views are now release 1.1's. It keeps the layout and
+every figure of release 1.0 and corrects its hand-off: the LEF abstract
+carries each signal pin's antenna figures, written by `make views`
+(`flow/lef_antenna.py`) and held by the views check. Its commit, rebuilt
+from a clean checkout with an empty build folder, gave SIGNOFF PASS in `make signoff NUM_THREADS=8
 SIGNOFF_FLAGS=--record` and in `signoff run signoff/susak_cls.toml
 --release` (30 checks, nothing open), in run
 [release-1.0.1](runs/release-1.0.1.rst).
@@ -133,24 +128,35 @@ Closed:
   delay cells for the last hold misses, input diodes), fill and GDS. Both
   modes are timed and repaired from the tree on.
 - Every check of the sign-off command and every check of the project's own,
-  on the databases of release 1.0, of its clean rebuild as release 1.0.1 and
-  of the first build of release 1.1.
-- The power goal of 13.0 mW, on the first build of release 1.1.
-- Hand-off views and the integration notes, from release 1.1's first build.
+  on the databases of release 1.0, of its clean rebuild as release 1.0.1,
+  and of release 1.1's first build and clean rebuild, with the release bars
+  on each release's rebuild.
+- The power goal of 13.0 mW, in release 1.1.
+- Hand-off views and the integration notes, from release 1.1.
 
 Open, and known weaknesses:
 
-- Release 1.1's clean rebuild and release run (above).
 - The ECO passes' repair_timing times the nets it adds without parasitics
   (OpenROAD's EST-0027), which is why each pass leaves misses that the next
   one or the fix stage mends. The route and the ECO of release 1.1 took
-  53 minutes and 1 h 48 min, no shorter than release 1.0.1's rebuild.
+  53 minutes and 1 h 48 min in its first build and 51 minutes and 1 h 37 min
+  in its rebuild, no shorter than release 1.0.1's rebuild (50 minutes and
+  1 h 36 min).
 - The timing models leave out the block's 5% derates. The views check
   allows for that, and its ring input setup figure passes with 11 ps to
   spare.
-- The incremental global route of the fix stage wrote its congestion report
+- The incremental global route of the fix stage writes its congestion report
   to a file named by a control character in the working folder, not to the
-  file it was given (OpenROAD); the flow leaves it there.
+  file it was given (OpenROAD); the flow leaves it there. In release 1.1 it
+  holds one entry, a usage of 201 against a capacity of 7 in one cell of the
+  routing grid between two clock nets, which can't stand after a clean
+  detailed route (the route after it ended with no violation, and sign-off's
+  routing and DRC checks pass); where the figure comes from was not traced.
+- Release 1.1 keeps less room in the clock figures than release 1.0: register
+  skew 1.81 ns at the slow corner, the port registers of `clk` 398 ps from
+  the mean against 500 ps, the tightest SRAM input path 0.125 ns. Cloning the
+  widest clock gates by region would shorten the deepest gated branches; not
+  tried.
 - In releases 1.0 and 1.0.1, every flow stage that writes the slow and then
   the fast SPEF in one session gave the flow a fast SPEF at 0.786 of the
   extraction instead of 0.88 ([runs/route-5.rst](runs/route-5.rst));
@@ -176,8 +182,10 @@ integration notes, [doc/integration.rst](doc/integration.rst).
 | pin order | `susak_cls.pins` | [views/](views/README.md) |
 
 The committed views are those of release 1.1's first build (run cand-1),
-and sign-off's rebuilt check holds them to a fresh `make views`. `make views-check` times a small test top on the Liberty (OpenSTA)
-and on the LEF and Liberty (OpenROAD) and compares its port budgets with the
+which its clean rebuild (run release-1.1) built again file for file, and
+sign-off's rebuilt check holds them to a fresh `make views`. `make
+views-check` times a small test top on the Liberty (OpenSTA) and on the LEF
+and Liberty (OpenROAD) and compares its port budgets with the
 block's own, and holds each pin's antenna figures in the abstract to the
 kit's LEFs and the final database.
 
@@ -214,9 +222,10 @@ rebuild from a clean checkout to the end of `make signoff` took 2 h 58 min
 on eight threads in run release-1.0.1, beside other runs: 50 minutes to the
 end of the route, 1 h 36 min for the four ECO passes and the fix stage,
 4 minutes for finish, views and the project's checks, and 27 minutes for
-the sign-off command, most of it DRC. The first build of release 1.1 took
-3 h 18 min beside no other run (route at 58 minutes, ECO and fix stage
-1 h 48 min, sign-off command 25 minutes). It can take much longer on a loaded
+the sign-off command, most of it DRC. Release 1.1's clean rebuild took
+3 h 04 min beside no other run in run release-1.1 (route done at 56
+minutes, ECO and fix stage 1 h 37 min, sign-off command 25 minutes), and
+its release run 15 minutes. It can take much longer on a loaded
 machine, and a session stops at eight hours, so a release rebuild starts at
 the beginning of a session.
 Regenerate the cases with `python3 model/cases.py --out tests/cases` and the
