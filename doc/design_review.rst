@@ -62,7 +62,7 @@ Serious
      - After BIST, valid reorder slots released march patterns and a bank
        descriptor gave a made-up hit count.
      - ``bist_en`` holds the functional logic in reset, and a tested bit shows
-       a weight SRAM written by BIST since its last weight write.
+       a weight SRAM written by BIST since its last weight write or ``rst_n``.
      - ``bist``: traffic before and after BIST of each SRAM, no stale word,
        tested bits.
    * - R7

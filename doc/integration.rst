@@ -181,8 +181,8 @@ Resets and start-up
    * - ``rst_n``
      - Sampled by a two-stage synchronizer on ``clk``. Clears intake, banks,
        sequence numbers, windows, reorder slots, status counters and
-       configuration registers. Weight SRAM contents and the BIST tested bits
-       stay. A ring command held meanwhile completes after it.
+       configuration registers. Weight SRAM contents stay. The BIST tested
+       bits are cleared. A ring command held meanwhile completes after it.
    * - ``ring_rst_n``
      - Asserted at once and released through a synchronizer on ``ring_clk``.
        Clears the ring shift register and both sides of the handshake, and
@@ -192,8 +192,8 @@ Resets and start-up
 The core reset is synchronous. The core enters reset at the second rising
 edge of ``clk`` after ``rst_n`` falls and leaves it at the second after it
 rises, so ``clk`` must run while ``rst_n`` is low. ``hitN_ready`` and
-``frag_valid`` are low from the first cycle in reset to the first cycle after
-it. The ring side leaves reset at the second ``ring_clk`` edge after
+``frag_valid`` are low from the first cycle in reset through the first cycle
+after it. The ring side leaves reset at the second ``ring_clk`` edge after
 ``ring_rst_n`` rises, and a host shifts from the third edge on. ``bist_en``
 high holds the core in reset as ``rst_n`` does.
 
@@ -206,8 +206,10 @@ nothing is refused:
 #. the thresholds, the shifts of set 0, select set 0, then the shifts of set 1
 #. the weight writes of set 1, if set 1 is used
 
-After a later core reset only step 3 is repeated, since the weights survive
-it.
+With clusters on the links a write is also refused while a window of its set
+is in flight, so the host reads response bit 46 and sends a refused write
+again. After a later core reset steps 1 and 3 are repeated, since the weights
+survive it.
 
 Port budgets
 ------------
@@ -281,8 +283,8 @@ frame first and pulses ``ring_load`` for one cycle after 192 shifts (48 per
 instance). Every instance then takes its frame as a command and loads its
 response in its place.
 
-The budgets leave 3 ns of the 25 ns period for the wire from one instance to
-the next. The block itself leaves far more.
+The port budgets alone don't compose along the chain, since each lets an
+instance use 14 ns of the period. The block itself uses far less.
 ``ring_dout`` settles 1.27 ns after the reference edge at the slow corner,
 and the ring inputs are needed by 20.79 ns (``ring_load``, the later of the
 two). Hold is the tighter side. At the fast corner ``ring_dout`` changes no

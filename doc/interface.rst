@@ -54,8 +54,10 @@ specification.
 ``hitN_ready`` is low while the core is in reset, while the stall is high,
 and while the link's skid or bank is full. Because it is registered, it may
 still be high in the first cycle of a stall, and the hit taken then is kept.
-It is low from the fourth ``clk`` edge after ``rst_n`` falls or ``bist_en``
-rises, and so is ``frag_valid``.
+It is still low in the first cycle after a stall, and on a link with room it
+is high from the second cycle after a stall or a reset. ``hitN_ready`` and
+``frag_valid`` are low from the first cycle in reset through the first cycle
+after it.
 
 Fragment port
 -------------
@@ -105,7 +107,7 @@ opcode    command    meaning
                      in the weight SRAM; ``address[7]`` is the set; refused
                      while the set is in use
 5         read       reads status register ``address[3:0]``
-6 to 15   unused     refused
+6 to 15   unused     refused by the core and counted in register 5
 ========  =========  ===========================================================
 
 Response frame, loaded at each ``ring_load``:
@@ -133,9 +135,11 @@ acknowledge.
 
 - Every load that finds a command pending is counted in bits [39:32], a
   ``none`` frame too. A ring reset clears that count.
-- A ``none`` frame leaves the refused bit (46) as it was. After any reset the
-  refused bit is zero until a command completes.
-- The read data field keeps the last completed read across other commands.
+- A ``none`` frame leaves the refused bit (46) as it was. After a ring reset
+  the refused bit is zero until a command completes, and a core reset leaves
+  it as it was.
+- The read data field keeps the last completed read across other commands,
+  and a ring reset clears it.
 - A stall holds a pending weight write, so it stays pending until the stall
   ends and a weight cycle is free.
 - The ring side leaves reset at the second ``ring_clk`` edge after
@@ -143,7 +147,8 @@ acknowledge.
   shifted earlier are lost.
 - The refused-load count in a response already includes that load. The read
   data field holds 20 significant bits, since no status register is wider.
-- Frame bits [43:42] and the address bits a command doesn't use are ignored.
+- Frame bits [43:42], bits [41:40] outside a weight write, and the address
+  and data bits a command doesn't use are ignored.
 - Commands wait while the core is in reset or BIST. A weight write that a
   core reset withdraws is checked again afterwards, and because set 0 is
   selected again by then, a write into set 0 is refused.
@@ -164,7 +169,9 @@ refused:
 #. the thresholds, the shifts of set 0, select set 0, then the shifts of set 1
 #. the weight writes of set 1, if set 1 is used
 
-After a later core reset only step 3 is repeated, since weights survive it.
+With clusters on the links a write is also refused while a window of its set
+is in flight, so the host reads bit 46 and sends a refused write again. After
+a later core reset steps 1 and 3 are repeated, since weights survive it.
 
 Status and configuration registers
 ----------------------------------
@@ -172,7 +179,8 @@ Status and configuration registers
 Read by command 5. Counters are 16 bits, wrap, and read as ``data[15:0]``.
 Unused bits read zero.
 Each counts when the event is written into the reorder buffer, except as
-noted. A cluster counts once as clipped, whichever unit clipped it. Core reset clears them all but the tested bits.
+noted. A cluster counts once as clipped, whichever unit clipped it. Core
+reset clears them all, and BIST's own reset keeps the tested bits.
 
 =======  =====================================================================
 address  content
@@ -183,7 +191,8 @@ address  content
 3        malformed clusters, counted when the scheduler takes them
 4        empty clusters, counted at intake
 5        commands refused by the core
-6        bit 0: weight SRAM 0 tested by BIST since its last weight write;
+6        bit 0: weight SRAM 0 tested by BIST since its last weight write or
+         ``rst_n``;
          bit 1: weight SRAM 1 likewise
 7        bit 0: selected set; bits [4N+7:4N+4]: threshold of link N
 8 to 15  shift of set ``(a-8)/4``, layer ``(a-8)%4``, in bits [3:0]
@@ -209,14 +218,15 @@ data appears on ``bist_dout`` after edge ``n + 5`` and holds until the next
 read's data. A hit bank uses ``bist_din[31:0]`` and returns its word in
 ``bist_dout[31:0]`` with the upper half zero. ``bist_dout`` clears one edge after
 ``bist_en`` is first sampled low and stays zero until the first read of the
-next BIST session. Every bit of the word is written (no bit mask). Requests
-reach only the selected SRAM. A write with ``bist_ren`` also high writes
-through and returns the written word, and a read with ``bist_sel`` of 7 does
-nothing. A request sampled together with the first high ``bist_en`` is
-taken.
+next BIST session. ``rst_n`` clears it too. Every bit of the word is written
+(no bit mask). Requests reach only the selected SRAM. A write with
+``bist_ren`` also high writes through and returns the written word, and a
+read with ``bist_sel`` of 7 does nothing. A request sampled together with the
+first high ``bist_en`` is taken, and requests sampled with ``bist_en`` low are
+ignored.
 
-The core enters reset at the edge after ``bist_en`` is first sampled high, and
-leaves it at the edge after ``bist_en`` is first sampled low. A host waits five
+The core enters reset at the edge that first samples ``bist_en`` high, and
+leaves it at the edge that first samples it low. A host waits five
 cycles after its last request before it lowers ``bist_en``.
 
 Where requests meet

@@ -158,7 +158,7 @@ when the next write address minus that pointer reaches 256, counting the
 reserved descriptor slot. A full bank always holds complete clusters, so it
 can't deadlock. A bank read has priority over its link's write in that cycle, and the
 write waits in the skid. The taken cluster gets the next sequence number, and
-the malformed, clipped, bypass and empty counters count it.
+the malformed counter counts it.
 
 Rasterizer and window buffer
 ----------------------------
@@ -369,7 +369,7 @@ raises ``frag_ready`` is served. The port register is copied four times to split
 fanout, each copy fed from the pins: one for the intakes, one for the bank
 mux, rasterizer and packer, one for the network and one for the reorder
 buffer. ``hitN_ready`` falls in the second cycle of a stall and rises in the
-first cycle after it. Only the reorder SRAM's enable follows the stall on the
+second cycle after it. Only the reorder SRAM's enable follows the stall on the
 release side: a read already issued lands in the skid, which is what its
 second entry is for. The configuration registers and the BIST mux don't
 follow the stall, except that a weight write waits for the sequencer. The port-side registers (link port
@@ -409,7 +409,7 @@ SRAMs and the south-edge pins, so the selected word crossed about 0.8 mm after
 the select within the same cycle as the BIST clear. While ``bist_en`` is high the functional logic is held in reset as
 by ``rst_n``, so it restarts empty when BIST ends. A BIST write into a weight
 SRAM sets that SRAM's tested bit, which stays set until the next weight write
-into that SRAM, and the host must reload the weights.
+into that SRAM or ``rst_n``, and the host must reload the weights.
 
 Clocks, resets and test
 -----------------------
@@ -441,9 +441,10 @@ reset                         effect
 core (``rst_n`` or BIST)      clears intake, banks, sequence numbers, windows,
                               reorder slots, status counters and
                               configuration registers. Weight SRAM contents
-                              and the tested bits stay. ``hitN_ready`` and
-                              ``frag_valid`` are low from the first cycle in
-                              reset to the first cycle after it. A ring
+                              stay, and BIST's reset keeps the tested bits.
+                              ``hitN_ready`` and ``frag_valid`` are low from
+                              the first cycle in reset through the first
+                              cycle after it. A ring
                               command held meanwhile completes after it.
 ring (``ring_rst_n``)         clears the ring shift register and both sides
                               of the handshake, dropping a pending command.
