@@ -138,8 +138,9 @@ acknowledge.
 - A ``none`` frame leaves the refused bit (46) as it was. After a ring reset
   the refused bit is zero until a command completes, and a core reset leaves
   it as it was.
-- The read data field keeps the last completed read across other commands,
-  and a ring reset clears it.
+- The read data field keeps the last completed read across other commands.
+  A ring reset clears it, but one that no rising ``clk`` edge samples clears
+  it only until the next command completes.
 - A stall holds a pending weight write, so it stays pending until the stall
   ends and a weight cycle is free.
 - The ring side leaves reset at the second ``ring_clk`` edge after
