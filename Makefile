@@ -40,7 +40,7 @@ VIEW_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 REPORT_SCRIPTS := flow/timing_report.tcl flow/clock_report.tcl flow/mode_report.tcl flow/sram_pins.tcl
 
 .PHONY: flow synth floorplan pdn place early check-floorplan scan cts route eco finish views views-check congestion \
-  signoff clean-flow power-estimate sram-paths
+  signoff clean-flow power-estimate sram-paths antenna-strict
 
 flow: synth floorplan pdn place early check-floorplan
 
@@ -85,7 +85,7 @@ $(CTS_DB): $(CTS_FUNC_DB) flow/shift_hold.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $
 	$(OPENROAD_RUN) -log $(@D)/shift.log flow/shift_hold.tcl
 
 # Each stage from the tree on is timed in both modes.
-$(ROUTE_DB): $(CTS_DB) flow/route.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(ROUTE_DB): $(CTS_DB) flow/route.tcl flow/macro_diodes.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/route.log flow/route.tcl
 	REPORT_STAGE=route REPORT_DB=route.odb REPORT_MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/mode_report.tcl
@@ -113,7 +113,7 @@ $(ECO_PASS4_DB): $(ECO_PASS3_DB) flow/eco.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $
 	ECO_PASS=4 $(OPENROAD_RUN) -log $(@D)/eco.log flow/eco.tcl
 
 # The last misses, cell by cell, then both modes timed on the result.
-$(ECO_DB): $(ECO_PASS4_DB) flow/eco_fix.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
+$(ECO_DB): $(ECO_PASS4_DB) flow/eco_fix.tcl flow/macro_diodes.tcl $(REPORT_SCRIPTS) $(FLOW_CONFIG) $(CONSTRAINTS)
 	$(OPENROAD_RUN) -log $(@D)/fix.log flow/eco_fix.tcl
 	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=func $(OPENROAD_RUN) -log $(@D)/func.log flow/mode_report.tcl
 	REPORT_STAGE=eco REPORT_DB=eco.odb REPORT_MODE=shift $(OPENROAD_RUN) -log $(@D)/shift.log flow/mode_report.tcl
@@ -133,6 +133,13 @@ $(CONGESTION_MAP): $(FINAL_DB) flow/congestion_map.py
 	$(PYTHON) flow/congestion_map.py $(BUILD_DIR)/final/$(DESIGN).def $@ \
 	  $(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,--macro-size \
 	  $(macro)=$(shell awk '/SIZE/ {print $$2 "," $$4; exit}' $(SRAM_LEF_DIR)/$(macro).lef)) | tee $(@D)/congestion.txt
+
+# Strict antenna check of the final GDS, with the metal and gates inside the SRAMs, which check_antennas does not
+# see: the kit's antenna deck with a diode counted only from the layer that joins it (flow/antenna_strict.py).
+# Half an hour or more at 8 threads. It fails on any gate over the kit's ratio.
+ANTENNA_DIR := $(BUILD_DIR)/antenna
+antenna-strict: $(FINAL_GDS) flow/antenna_strict.py
+	$(PYTHON) flow/antenna_strict.py $(FINAL_GDS) $(DESIGN) $(ANTENNA_DIR) $(NUM_THREADS)
 
 # The typical session also writes the LEF, netlist and pin order.
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) flow/views.tcl $(FLOW_CONFIG) $(CONSTRAINTS) $(VIEWS_SDC)
@@ -170,13 +177,14 @@ views-check: views
 	  tclsh tests/views/compare.tcl $(VIEWS_CHECK_DIR) $(CHECKED_VIEWS_DIR) > $(VIEWS_CHECK_DIR)/compare.rpt; status=$$?; \
 	  cat $(VIEWS_CHECK_DIR)/compare.rpt; [ $$antenna -eq 0 ] && exit $$status; exit 1
 
-# The project's own scan shift and reset simulations and the views check run ahead of the sign-off command.
+# The project's own scan shift and reset simulations, the views check and the strict antenna check run ahead of the
+# sign-off command.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 # The sign-off command runs even when one of the project's own checks fails, and the target then fails.
 signoff: $(FINAL_GDS) views congestion
-	$(MAKE) -k scan-sim xcheck views-check; own=$$?; \
+	$(MAKE) -k scan-sim xcheck views-check antenna-strict; own=$$?; \
 	  $(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/full -j $(NUM_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
-	  if [ $$own -ne 0 ]; then echo "signoff: a project check failed (scan-sim, xcheck or views-check)"; exit 1; fi; \
+	  if [ $$own -ne 0 ]; then echo "signoff: a project check failed (scan-sim, xcheck, views-check or antenna-strict)"; exit 1; fi; \
 	  exit $$status
 
 # Power on the bench's activity before sign-off can measure it: POWER_STAGE=cts reads the tree stage's database

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/sram_pins.tcl
+source flow/macro_diodes.tcl
 set_thread_count $threads
 
 # The last few misses after the ECO passes, mended cell by cell on the extracted database. repair_timing times
@@ -104,6 +105,7 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
 
   # INPUT DIODES
   puts "eco fix: [add_input_diodes $block] input diodes"
+  puts "eco fix: [add_macro_diodes $block] SRAM edge diodes"
 
   # SETUP MISSES
   # On the worst path to each setup miss, the cell (not an SRAM) with the longest delay from its input to its output.

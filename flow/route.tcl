@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/macro_diodes.tcl
 set_thread_count $threads
 
 set out $::env(BUILD_DIR)/route
@@ -25,6 +26,7 @@ set_dont_use $dont_use
 
 # INPUT DIODES
 puts "route: [add_input_diodes $block] input diodes"
+puts "route: [add_macro_diodes $block] SRAM edge diodes"
 detailed_placement
 check_placement -verbose
 
@@ -40,6 +42,7 @@ global_route -start_incremental
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin -max_wire_length $repair_wire_length
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+puts "route: [add_macro_diodes $block] SRAM edge diodes after the repairs"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
