@@ -69,8 +69,9 @@ detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -s
 
 write_db $out/detailed.odb
 
-# Each antenna repair takes another detailed route. The fill comes out first to make room for the diodes.
-for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 2} {incr round} {
+# Each antenna repair takes another detailed route. The fill comes out first to make room for the diodes. Up to four
+# rounds, as in the ECO stages: with the SRAM edge diodes, three rounds left 33, 3 and then 1 net.
+for {set round 0} {[check_antennas -report_file $out/antenna.rpt] && $round < 4} {incr round} {
   remove_fillers
   repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
   filler_placement $fill_cells
