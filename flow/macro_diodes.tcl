@@ -72,8 +72,9 @@ proc add_macro_diodes {block} {
     }
     foreach iterm $gates {
       set cell [$iterm getInst]
-      # Brackets are kept out of the name, since a SPEF reader takes them for a bus.
-      set base [string map {[ _ ] {} / _} "[$cell getName]_[[$iterm getMTerm] getName]_diode"]
+      # Brackets and the backslashes that escape them are kept out of the name, since a SPEF reader takes brackets
+      # for a bus and stops at an escaped underscore.
+      set base [string map {\\ {} [ _ ] {} / _} "[$cell getName]_[[$iterm getMTerm] getName]_diode"]
       set own 0
       foreach name $names {
         if {$name eq $base || [string equal -length [string length ${base}_] $name ${base}_]} {
