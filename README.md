@@ -136,6 +136,16 @@ Closed:
 
 Open, and known weaknesses:
 
+- Antennas with the SRAMs' own metal and gates: `make antenna-strict` (the
+  kit's antenna deck with a diode counted only from the layer that joins it)
+  is not yet run on a final GDS. The flow now puts a diode beside each gate
+  on a net that crosses an SRAM's edge (`flow/macro_diodes.tcl`), but no
+  build of it has reached the final database, and the release 1.1 layout
+  above predates it. On the route stage's database of the first such build
+  (stopped before its ECO passes), the strict check flagged 6 gates at
+  ratios of 200.2 to 269.6 against 200: inside bank SRAM 3 (217.4 and 269.6,
+  Metal2 and Metal3 wire before a diode joins), inside weight SRAM 1 (200.3),
+  and on 2 other nets (200.2, 205.5). Not yet fixed.
 - The ECO passes' repair_timing times the nets it adds without parasitics
   (OpenROAD's EST-0027), which is why each pass leaves misses that the next
   one or the fix stage mends. The route and the ECO of release 1.1 took
