@@ -98,7 +98,8 @@ def read_report(path):
 def main():
     if len(sys.argv) != 5:
         fail(__doc__.splitlines()[2].strip())
-    gds, top, out, threads = Path(sys.argv[1]), sys.argv[2], Path(sys.argv[3]), sys.argv[4]
+    # Absolute paths: the deck takes a relative report path from the layout's folder, not the working one.
+    gds, top, out, threads = Path(sys.argv[1]).resolve(), sys.argv[2], Path(sys.argv[3]).resolve(), sys.argv[4]
     if not gds.is_file():
         fail(f"no layout at {gds}")
     out.mkdir(parents=True, exist_ok=True)
