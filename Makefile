@@ -67,7 +67,7 @@ $(PDN_DB): $(FLOORPLAN_DB) flow/pdn.tcl $(FLOW_CONFIG)
 	mkdir -p $(@D)
 	$(OPENROAD_RUN) -log $(@D)/pdn.log flow/pdn.tcl
 
-$(PLACE_DB): $(PDN_DB) flow/place.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
+$(PLACE_DB): $(PDN_DB) flow/place.tcl flow/macro_diodes.tcl $(FLOW_CONFIG) $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(PLACE_ENV) $(OPENROAD_RUN) -log $(@D)/place.log flow/place.tcl
 

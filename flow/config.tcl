@@ -135,6 +135,7 @@ set sram_output_reach 150.0
 set sram_pin_buffer sg13g2_buf_8
 set sram_read_buffer sg13g2_buf_4
 set sram_pin_buffers 0
+set sram_pin_buffer_cell sg13g2_buf_2      ;# the driver in an SRAM input's slot, unless a tie cell (flow/macro_diodes.tcl)
 
 # EXTRACTION
 # The rules are nominal. Sign-off's slow and fast corners lie about 11% above and below them (the sign-off

@@ -204,6 +204,9 @@ repair_timing -hold -hold_margin $pass_hold_margin
 
 set changed 0
 foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    continue
+  }
   if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
   } else {

@@ -198,6 +198,9 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
 
   # PLACEMENT
   foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+      continue
+    }
     if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq [[$inst getMaster] getName]} {
       $inst setPlacementStatus LOCKED
     }
@@ -246,11 +249,24 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   global_connect
   file delete $out/drc.rpt
   detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-  for {set antenna_round 0} {[check_antennas -report_file $out/antenna.rpt] && $antenna_round < 4} {incr antenna_round} {
+  # The first antenna round runs whatever check_antennas says, since repair_antennas works to the margin and
+  # check_antennas to the kit's ratio alone: a net that check_antennas passes just under 200 can read over it with
+  # the strict deck (200.2 and 205.5 on two nets of the first build with the SRAM edge diodes). A round that adds
+  # no diode ends the repair without another route.
+  for {set antenna_round 0} {$antenna_round < 4} {incr antenna_round} {
+    if {$antenna_round && ![check_antennas -report_file $out/antenna.rpt]} {
+      break
+    }
     remove_fillers
+    set diodes [count_diodes $block]
     repair_antennas $antenna_cell -iterations 5 -ratio_margin $antenna_margin
+    set added [expr {[count_diodes $block] - $diodes}]
+    puts "eco fix: antenna round $antenna_round added $added diodes"
     filler_placement $fill_cells
     global_connect
+    if {!$added} {
+      break
+    }
     detailed_route -output_drc $out/drc.rpt -droute_end_iter $route_end_iteration -verbose 1
   }
   global_connect

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/macro_diodes.tcl
 set_thread_count $threads
 
 set out $::env(BUILD_DIR)/place
@@ -51,6 +52,9 @@ buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
 foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets $port] -buffer_name ${port}_input
 }
+
+# SRAM PIN SLOTS
+puts "place: [add_macro_pin_cells $block] SRAM pin buffers"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
