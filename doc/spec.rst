@@ -588,6 +588,11 @@ fragment builder. The weight SRAMs sit flush east below it, facing each other
 across a 675 um MAC channel, with weight SRAM 0 on the south halo (placed at
 y = 52.92 um and y = 846.72 um). Halos are 40 um with their rows cut, and soft
 blockages 40 um deep close both mouths of every channel between facing SRAMs.
+Each SRAM input other than the clocks has a slot in the rows just outside the
+halo, facing the pin, fixed before global placement: the pin's driver (its
+tie cell, or an ``sg13g2_buf_2`` between the pin and its net) and an
+``sg13g2_antennanp``, so that the pin's net stays within some 60 um of wire
+against the antenna ratio, whatever the router does.
 
 Link N's pins sit on the west edge on Metal3, centred on bank N at a 3.36 um
 pitch in bit order, then valid and ready. The fragment port sits on the east

@@ -138,14 +138,16 @@ Open, and known weaknesses:
 
 - Antennas with the SRAMs' own metal and gates: `make antenna-strict` (the
   kit's antenna deck with a diode counted only from the layer that joins it)
-  is not yet run on a final GDS. The flow now puts a diode beside each gate
-  on a net that crosses an SRAM's edge (`flow/macro_diodes.tcl`), but no
-  build of it has reached the final database, and the release 1.1 layout
-  above predates it. On the route stage's database of the first such build
-  (stopped before its ECO passes), the strict check flagged 6 gates at
-  ratios of 200.2 to 269.6 against 200: inside bank SRAM 3 (217.4 and 269.6,
-  Metal2 and Metal3 wire before a diode joins), inside weight SRAM 1 (200.3),
-  and on 2 other nets (200.2, 205.5). Not yet fixed.
+  has not yet run on a final GDS, and the release 1.1 layout above predates
+  the flow's measures for it. Each SRAM input now has a slot just outside
+  its halo, fixed before global placement, holding its driver and a diode
+  (`flow/macro_diodes.tcl`), and every other gate on a net that crosses an
+  SRAM's edge gets a diode beside it. On the route stage's database of the
+  first build with the slots (commit 3d19f9f, run antenna-1, before its ECO
+  passes), the strict check flagged no gate. On the route stage's database
+  of the build before the slots, it had flagged 6 gates at 200.2 to 269.6
+  against 200, three of them inside bank SRAM 3, where a fifth of the SRAM
+  pin diodes had been legalized over 100 um from their pins.
 - The ECO passes' repair_timing times the nets it adds without parasitics
   (OpenROAD's EST-0027), which is why each pass leaves misses that the next
   one or the fix stage mends. The route and the ECO of release 1.1 took
