@@ -60,14 +60,23 @@ proc repair_sram_pins {tag} {
         puts [format "sram pins: %s/%s had %.3f ns of slew from %s (%s)" [$inst getName] \
           [[$term getMTerm] getName] $slew [$cell getName] $master]
       } elseif {[$term isOutputSignal]} {
+        # The reach leaves out diodes, which the legalizer can put far off in a full SRAM channel, and an output
+        # that drives only an earlier round's read buffer keeps that one, so that no pass stacks another.
         set reach 0.0
+        set loads {}
         foreach load [$net getITerms] {
-          if {[$load isInputSignal]} {
-            set load_box [$load getBBox]
-            set distance [expr {(abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter])) \
-              / double($dbu)}]
-            set reach [expr {max($reach, $distance)}]
+          if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $::antenna_cell} {
+            lappend loads $load
           }
+        }
+        if {[llength $loads] == 1 && [string match sram_read_* [[[lindex $loads 0] getInst] getName]]} {
+          continue
+        }
+        foreach load $loads {
+          set load_box [$load getBBox]
+          set distance [expr {(abs([$load_box xCenter] - [$box xCenter]) + abs([$load_box yCenter] - [$box yCenter])) \
+            / double($dbu)}]
+          set reach [expr {max($reach, $distance)}]
         }
         if {$reach <= $::sram_output_reach} {
           continue
