@@ -372,4 +372,5 @@ Other records:
 - :doc:`release-1.0.1`: release 1.0.1, the antenna figures of the abstract, the clean rebuild of its commit, what each ECO pass mends, and its release run.
 - :doc:`power-1`: where release 1.0's power goes, the tree-stage power estimate and its calibration, the tree trials and the tree stage with the smaller tree.
 - :doc:`release-1.1`: release 1.1, its first whole build (cand-1) and sign-off, the clean rebuild of its commit and the release run (release-1.1), the before-and-after table against release 1.0.1, what each ECO pass mends and the views' insertion delays.
+- :doc:`antenna-1`: antennas with the SRAMs' own metal: the SRAM edge diodes, the SRAM pin slots (run antenna-1) with the strict check on its final GDS and its sign-off misses, and the read-buffer fix (run antenna-2).
 - ``route.png`` and ``congestion.png``: the routed layout of cand-1 (release 1.1) and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).

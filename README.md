@@ -136,18 +136,30 @@ Closed:
 
 Open, and known weaknesses:
 
-- Antennas with the SRAMs' own metal and gates: `make antenna-strict` (the
-  kit's antenna deck with a diode counted only from the layer that joins it)
-  has not yet run on a final GDS, and the release 1.1 layout above predates
-  the flow's measures for it. Each SRAM input now has a slot just outside
-  its halo, fixed before global placement, holding its driver and a diode
-  (`flow/macro_diodes.tcl`), and every other gate on a net that crosses an
-  SRAM's edge gets a diode beside it. On the route stage's database of the
-  first build with the slots (commit 3d19f9f, run antenna-1, before its ECO
-  passes), the strict check flagged no gate. On the route stage's database
-  of the build before the slots, it had flagged 6 gates at 200.2 to 269.6
-  against 200, three of them inside bank SRAM 3, where a fifth of the SRAM
-  pin diodes had been legalized over 100 um from their pins.
+- Antennas with the SRAMs' own metal and gates: the release 1.1 layout
+  above predates the flow's measures for them and was not run through
+  `make antenna-strict` (the kit's antenna deck with a diode counted only
+  from the layer that joins it). The flow now gives each SRAM input a slot
+  just outside its halo, fixed before global placement, holding its driver
+  and a diode, and puts a diode beside every other gate on a net that
+  crosses an SRAM's edge (`flow/macro_diodes.tcl`). On the final GDS of the
+  first whole build with the slots (run antenna-1, commit 3d19f9f) the
+  strict check flagged no gate; the flow before the slots had left 6 gates
+  at 200.2 to 269.6 against 200 on its route stage's database
+  ([antenna-1](runs/antenna-1.rst)). That layout does not sign off:
+  sign-off (not recorded) failed setup by 0.026 ns on a bank SRAM read
+  path, 8 SRAM read outputs over their 64 fF (up to 143.5 fF) and 14
+  register clock pins at 301 ps of slew against 150 ps, besides the
+  committed views, which are release 1.1's. The next build (run
+  antenna-2, commit 3e350eb) stops the ECO passes from stacking read
+  buffers on the SRAM outputs, which caused the first two: on its final
+  GDS the strict check again flagged no gate, and sign-off (not recorded)
+  passed slack and electrical but still failed clocks, with the same 14
+  register clock pins at 313 ps, behind a leaf buffer on the far side of
+  weight SRAM 1 (not yet mended).
+  Until a build with the slots signs off, main's flow no longer rebuilds
+  the committed views, and release 1.1 rebuilds from its own commit,
+  05b52a7.
 - The ECO passes' repair_timing times the nets it adds without parasitics
   (OpenROAD's EST-0027), which is why each pass leaves misses that the next
   one or the fix stage mends. The route and the ECO of release 1.1 took
