@@ -128,9 +128,11 @@ sign-off, failed checks        clocks; rebuilt             slack, electrical,
                                                            clocks; rebuilt
 =============================  ==========================  ====================
 
-On antenna-2, sign-off passed slack (39 of 39), electrical (19 of 19),
-antenna, routing, lvs, power, ir, macros and the other checks that had
-finished when this record was written; it failed:
+On antenna-2, sign-off ended SIGNOFF FAIL with 27 checks passed, slack
+(39 of 39) and electrical (19 of 19) among them, and clocks, rebuilt and
+record failed. Its figures, not recorded: setup +0.029 ns, hold +0.036 ns,
+power 9.011 mW on the bench workload, standard cell area 742,830 um2,
+wire 2,724,800 um. The failures:
 
 - clocks: 14 register clock pins at 313 ps of slew at the typical corner
   against 150 ps, the requantizer's ``rounded`` and ``overflow`` registers
@@ -142,6 +144,10 @@ finished when this record was written; it failed:
   for another buffer). Not yet mended.
 - rebuilt: the committed views are still release 1.1's, since this layout
   does not sign off.
+- record: two figures differ from release 1.1's recorded ones beyond their
+  tolerance: power 9.011 mW against 9.384 mW, and 4,406 excepted endpoints
+  against 4,402. A new layout's figures are held to its own record once it
+  is recorded; this one was not.
 
 Neither layout replaces release 1.1, and neither set of views is
 committed. The next step is the clock leaf above: a buffer at the

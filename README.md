@@ -154,9 +154,10 @@ Open, and known weaknesses:
   antenna-2, commit 3e350eb) stops the ECO passes from stacking read
   buffers on the SRAM outputs, which caused the first two: on its final
   GDS the strict check again flagged no gate, and sign-off (not recorded)
-  passed slack and electrical but still failed clocks, with the same 14
-  register clock pins at 313 ps, behind a leaf buffer on the far side of
-  weight SRAM 1 (not yet mended).
+  passed slack (+0.029 ns) and electrical but ended SIGNOFF FAIL on clocks,
+  with the same 14 register clock pins at 313 ps behind a leaf buffer on the
+  far side of weight SRAM 1 (not yet mended), and on the views and the
+  recorded figures, which are release 1.1's.
   Until a build with the slots signs off, main's flow no longer rebuilds
   the committed views, and release 1.1 rebuilds from its own commit,
   05b52a7.
