@@ -106,19 +106,43 @@ foreach {inst pins} $sram_terms {
 
 # CLOCK NET SPLITS
 # The tree builder can leave a net with more loads than the kit allows (16 on the BIST port tree), or a leaf
-# with registers on both sides of an SRAM, whose route then runs round the SRAM's end with a slow edge. Such a
-# net keeps part of its loads, and a copy of its buffer beside the others drives those.
-proc split_clock_net {net driver loads} {
-  # The copy hangs on the net that drives the buffer, so that net must have room for one more load.
+# with registers across an SRAM from its buffer, whose route then runs round the SRAM's end with a slow edge (14
+# requantizer registers behind leaves below weight SRAM 1, 313 ps at the typical corner in run antenna-2). Such a
+# net keeps part of its loads, and a copy of its buffer beside the others drives those, hung on the net that
+# drives the buffer. Where that net has no room for one more load, the loads whose route would detour more than
+# 200 um round the SRAM's end go onto a copy hung on the split net itself, one level lower, so that the long
+# route ends at the copy's input and the registers see the copy's sharp edge; where they are all of the leaf's
+# loads, the buffer itself moves among them. A net split for its number of loads is left whole in that case, since
+# it would keep one load too many.
+proc split_clock_net {net driver loads {below 1}} {
   set parent [[$driver findITerm A] getNet]
-  if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
-    puts "cts: [$net getName] not split, since [$parent getName] has no room for another buffer"
-    return
+  if {[llength [clock_loads $parent]] < $::cts_cluster_size} {
+    set source $parent
+    set level "beside its buffer"
+  } else {
+    # Below the buffer, only the loads that the route would take more than 200 um round an SRAM's end.
+    set far {}
+    foreach term $loads {
+      if {$below && [sram_detour [term_point [$driver findITerm X]] [term_point $term]] > $::detour_limit} {
+        lappend far $term
+      }
+    }
+    if {![llength $far]} {
+      puts "cts: [$net getName] not split, since [$parent getName] has no room for another buffer"
+      return
+    }
+    if {[llength $far] == [llength [clock_loads $net]]} {
+      move_to_loads $net $driver
+      return
+    }
+    set loads $far
+    set source $net
+    set level "below its buffer, since [$parent getName] has no room for another"
   }
   set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_copy[incr ::copies]]
   set branch [odb::dbNet_create $::block [$copy getName]_net]
   $branch setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm A] connect $source
   [$copy findITerm X] connect $branch
   set x 0
   set y 0
@@ -130,7 +154,19 @@ proc split_clock_net {net driver loads} {
   }
   $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
   $copy setPlacementStatus PLACED
-  puts "cts: [$net getName] split, [llength $loads] loads on [$copy getName]"
+  puts "cts: [$net getName] split, [llength $loads] loads on [$copy getName], $level"
+}
+
+proc move_to_loads {net driver} {
+  set x 0
+  set y 0
+  set loads [clock_loads $net]
+  foreach term $loads {
+    incr x [[$term getBBox] xCenter]
+    incr y [[$term getBBox] yCenter]
+  }
+  $driver setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  puts "cts: [$driver getName] moved among its [llength $loads] loads, which lie across an SRAM from it"
 }
 
 proc clock_loads {net} {
@@ -150,70 +186,9 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getBBox]
   }
 }
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver ""
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      set driver [$term getInst]
-    }
-  }
-  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    if {[llength [clock_loads $net]] > $cts_cluster_size} {
-      error "clock net [$net getName] has more than $cts_cluster_size loads and no tree buffer to copy"
-    }
-    continue
-  }
-  # Only leaves are split round an SRAM. A level above them keeps its buffers where the tree builder
-  # balanced them.
-  set leaf 1
-  foreach term [clock_loads $net] {
-    if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
-      set leaf 0
-    }
-  }
-  set driver_y [[[$driver findITerm X] getBBox] yCenter]
-  foreach box [expr {$leaf ? $macro_boxes : {}}] {
-    set across {}
-    foreach term [clock_loads $net] {
-      set x [[$term getBBox] xCenter]
-      set y [[$term getBBox] yCenter]
-      if {$x > [$box xMin] && $x < [$box xMax] && (($driver_y < [$box yMin] && $y > [$box yMax]) \
-          || ($driver_y > [$box yMax] && $y < [$box yMin]))} {
-        lappend across $term
-      }
-    }
-    if {[llength $across]} {
-      split_clock_net $net $driver $across
-    }
-  }
-  set loads {}
-  foreach term [clock_loads $net] {
-    lappend loads [list [[$term getBBox] xCenter] $term]
-  }
-  if {[llength $loads] > $cts_cluster_size} {
-    set moved {}
-    foreach load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
-      lappend moved [lindex $load 1]
-    }
-    split_clock_net $net $driver $moved
-  }
-}
 
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $cts_cluster_size} {
-    puts "cts: warning: clock net [$net getName] keeps [llength [clock_loads $net]] loads"
-  }
-}
-
-# CROSSINGS OF AN SRAM
-# A clock net whose driver and load lie on opposite sides of an SRAM routes round the SRAM's end, which the tree
-# builder's estimate does not see (a delay chain that crossed weight SRAM 1 twice reached its clock gate 0.7 ns
-# late on the global route, cts-3). Such a load moves up onto the nearest net of its own branch, through at most
-# two buffers, whose driver lies on its side and reaches it without the detour. Two buffers take about as long as
-# one detour, and a load that would skip more stays, since its branch would then run early by as much.
+# A route between two points on opposite sides of an SRAM runs round the SRAM's nearer end (the right end only
+# where the SRAM stops short of the core's edge); the detour is the length that this adds to the straight route.
 proc sram_detour {from to} {
   lassign $from x1 y1
   lassign $to x2 y2
@@ -240,6 +215,74 @@ proc term_point {term} {
 }
 
 set detour_limit [expr {200 * [$block getDbUnitsPerMicron]}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {[llength [clock_loads $net]] > $cts_cluster_size} {
+      error "clock net [$net getName] has more than $cts_cluster_size loads and no tree buffer to copy"
+    }
+    continue
+  }
+  # Only leaves are split round an SRAM. A level above them keeps its buffers where the tree builder
+  # balanced them.
+  set leaf 1
+  foreach term [clock_loads $net] {
+    if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  foreach box [expr {$leaf ? $macro_boxes : {}}] {
+    set driver_y [[[$driver findITerm X] getBBox] yCenter]
+    set across {}
+    foreach term [clock_loads $net] {
+      # A copy made for an earlier SRAM stays on its net.
+      if {[string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+        continue
+      }
+      set x [[$term getBBox] xCenter]
+      set y [[$term getBBox] yCenter]
+      if {$x > [$box xMin] && $x < [$box xMax] && (($driver_y < [$box yMin] && $y > [$box yMax]) \
+          || ($driver_y > [$box yMax] && $y < [$box yMin]))} {
+        lappend across $term
+      }
+    }
+    if {[llength $across]} {
+      split_clock_net $net $driver $across
+    }
+  }
+  set loads {}
+  foreach term [clock_loads $net] {
+    lappend loads [list [[$term getBBox] xCenter] $term]
+  }
+  if {[llength $loads] > $cts_cluster_size} {
+    set moved {}
+    foreach load [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end] {
+      lappend moved [lindex $load 1]
+    }
+    split_clock_net $net $driver $moved 0
+  }
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > $cts_cluster_size} {
+    puts "cts: warning: clock net [$net getName] keeps [llength [clock_loads $net]] loads"
+  }
+}
+
+# CROSSINGS OF AN SRAM
+# A clock net whose driver and load lie on opposite sides of an SRAM routes round the SRAM's end, which the tree
+# builder's estimate does not see (a delay chain that crossed weight SRAM 1 twice reached its clock gate 0.7 ns
+# late on the global route, cts-3). Such a load moves up onto the nearest net of its own branch, through at most
+# two buffers, whose driver lies on its side and reaches it without the detour. Two buffers take about as long as
+# one detour, and a load that would skip more stays, since its branch would then run early by as much.
 set moved 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

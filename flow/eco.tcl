@@ -110,8 +110,13 @@ puts "eco $pass: $idle idle tree buffers removed"
 # CLOCK LEAVES
 # A tree buffer whose routed net gives its clock pins a slow edge (over 0.18 ns at the slow corner, which puts
 # the typical corner near sign-off's 150 ps) takes the next larger size. One that is already the largest keeps
-# its nearer loads, and a copy of it, placed among the farther half and driven from the same tree buffer, drives
-# those.
+# its nearer loads, and a copy of it, placed among the farther half, drives those. The copy is driven from the
+# same tree buffer where that buffer's net has room for one more load. Where it has none, or where a clock gate
+# or the clock port drives it, the copy hangs on the slow net itself, one level lower: the long route then ends
+# at the copy's input and the registers see the copy's sharp edge. A clock gate (sg13g2_slgcp_1) never takes a
+# copy on its output: in the rebuild of run release-1, pass 3 and pass 4 put two there for weight SRAM 1's BIST
+# registers, whose gate's edge went from 0.28 to 1.26 ns at the slow corner and its registers' clock 0.97 ns
+# later.
 set larger {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set copies 0
 proc clock_loads {net} {
@@ -125,23 +130,21 @@ proc clock_loads {net} {
 }
 proc split_far_loads {net driver} {
   set parent [[$driver findITerm A] getNet]
-  if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
-    puts "eco $::pass: warning: [$net getName] not split, since [$parent getName] has no room for another buffer"
-    return
-  }
-  # The copy loads the parent net, so that net must be driven by a tree buffer, which the next pass can size up.
-  # A clock gate (sg13g2_slgcp_1) or the clock port can't be: in the rebuild of run release-1, pass 3 and pass 4
-  # put two copies on the output of weight SRAM 1's BIST clock gate, whose edge went from 0.28 to 1.26 ns at the
-  # slow corner and its registers' clock 0.97 ns later.
   set parent_driver ""
   foreach term [$parent getITerms] {
     if {[$term isOutputSignal]} {
       set parent_driver [$term getInst]
     }
   }
-  if {$parent_driver eq "" || ![string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
-    puts "eco $::pass: warning: [$net getName] not split, since [$parent getName] is not driven by a tree buffer"
-    return
+  if {[llength [clock_loads $parent]] >= $::cts_cluster_size} {
+    set source $net
+    set level "below [$driver getName], since [$parent getName] has no room for another buffer"
+  } elseif {$parent_driver eq "" || ![string match sg13g2_buf_* [[$parent_driver getMaster] getName]]} {
+    set source $net
+    set level "below [$driver getName], since [$parent getName] is not driven by a tree buffer"
+  } else {
+    set source $parent
+    set level "beside [$driver getName]"
   }
   lassign [$driver getLocation] dx dy
   set loads {}
@@ -153,7 +156,7 @@ proc split_far_loads {net driver} {
   set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_far${::pass}_[incr ::copies]]
   set branch [odb::dbNet_create $::block [$copy getName]_net]
   $branch setSigType CLOCK
-  [$copy findITerm A] connect $parent
+  [$copy findITerm A] connect $source
   [$copy findITerm X] connect $branch
   set x 0
   set y 0
@@ -166,7 +169,7 @@ proc split_far_loads {net driver} {
   }
   $copy setLocation [expr {$x / [llength $moved]}] [expr {$y / [llength $moved]}]
   $copy setPlacementStatus PLACED
-  puts "eco $::pass: [$net getName] split, [llength $moved] farther loads on [$copy getName]"
+  puts "eco $::pass: [$net getName] split, [llength $moved] farther loads on [$copy getName], $level"
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -174,22 +177,29 @@ foreach net [$block getNets] {
   }
   set driver ""
   set slew 0.0
+  set register_slew 0.0
   foreach term [$net getITerms] {
     if {[$term isOutputSignal]} {
       set driver [$term getInst]
     } elseif {[$term isInputSignal]} {
       set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
       set slew [expr {max($slew, [get_property $pin slew_max])}]
+      if {![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+        set register_slew [expr {max($register_slew, [get_property $pin slew_max])}]
+      }
     }
   }
   if {$driver eq "" || $slew <= 0.18 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
     continue
   }
+  # A split serves only a slow edge at a register's clock pin. A copy's input at the end of a long route keeps its
+  # slower edge, held only to the cells' own slew limit, rather than taking a copy of its own one level lower in
+  # each pass.
   if {[dict exists $larger [[$driver getMaster] getName]]} {
     set master [dict get $larger [[$driver getMaster] getName]]
     puts [format "eco $pass: %s drives %s with %.3f ns of slew, now %s" [$driver getName] [$net getName] $slew $master]
     replace_cell [$driver getName] $master
-  } elseif {[llength [clock_loads $net]] > 1} {
+  } elseif {$register_slew > 0.18 && [llength [clock_loads $net]] > 1} {
     puts [format "eco $pass: %s drives %s with %.3f ns of slew" [$driver getName] [$net getName] $slew]
     split_far_loads $net $driver
   }
