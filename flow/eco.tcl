@@ -110,7 +110,7 @@ puts "eco $pass: $idle idle tree buffers removed"
 # CLOCK LEAVES
 # A tree buffer whose routed net gives its clock pins a slow edge (over 0.18 ns at the slow corner, which puts
 # the typical corner near sign-off's 150 ps) takes the next larger size. One that is already the largest keeps
-# its nearer loads, and a copy of it, placed among the farther half, drives those. The copy is driven from the
+# its nearer loads, and a copy of it, placed among the farther ones, drives those. The copy is driven from the
 # same tree buffer where that buffer's net has room for one more load. Where it has none, or where a clock gate
 # or the clock port drives it, the copy hangs on the slow net itself, one level lower: the long route then ends
 # at the copy's input and the registers see the copy's sharp edge. A clock gate (sg13g2_slgcp_1) never takes a
@@ -127,6 +127,32 @@ proc clock_loads {net} {
     }
   }
   return $loads
+}
+# A route between two points on opposite sides of an SRAM runs round the SRAM's nearer end (the right end only
+# where the SRAM stops short of the core's edge), as in the tree stage; a load's distance from its driver counts
+# that detour.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc sram_detour {x1 y1 x2 y2} {
+  set worst 0
+  foreach box $::macro_boxes {
+    if {!(($y1 < [$box yMin] && $y2 > [$box yMax]) || ($y1 > [$box yMax] && $y2 < [$box yMin]))} {
+      continue
+    }
+    if {max($x1, $x2) < [$box xMin] || min($x1, $x2) > [$box xMax]} {
+      continue
+    }
+    set detour [expr {$x1 + $x2 - 2 * [$box xMin] - abs($x1 - $x2)}]
+    if {[$box xMax] < [[$::block getCoreArea] xMax] - [$::block getDbUnitsPerMicron]} {
+      set detour [expr {min($detour, 2 * [$box xMax] - $x1 - $x2 - abs($x1 - $x2))}]
+    }
+    set worst [expr {max($worst, $detour)}]
+  }
+  return $worst
 }
 proc split_far_loads {net driver} {
   set parent [[$driver findITerm A] getNet]
@@ -150,9 +176,21 @@ proc split_far_loads {net driver} {
   set loads {}
   foreach term [clock_loads $net] {
     set box [$term getBBox]
-    lappend loads [list [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy)}] $term]
+    lappend loads [list [expr {abs([$box xCenter] - $dx) + abs([$box yCenter] - $dy) \
+      + [sram_detour $dx $dy [$box xCenter] [$box yCenter]]}] $term]
   }
-  set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  # Loads that the route takes more than 200 um round an SRAM's end all go onto the copy; without such loads, the
+  # farther half.
+  set moved {}
+  foreach load $loads {
+    set box [[lindex $load 1] getBBox]
+    if {[sram_detour $dx $dy [$box xCenter] [$box yCenter]] > 200 * [$::block getDbUnitsPerMicron]} {
+      lappend moved $load
+    }
+  }
+  if {![llength $moved]} {
+    set moved [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  }
   set copy [odb::dbInst_create $::block [$driver getMaster] [$driver getName]_far${::pass}_[incr ::copies]]
   set branch [odb::dbNet_create $::block [$copy getName]_net]
   $branch setSigType CLOCK
