@@ -37,6 +37,47 @@ foreach corner $corners {
   read_spef -corner $corner $source/${design}_$corner.spef
 }
 
+# ROWS OF BUFFERS ROUND AN SRAM
+# A route between two points on opposite sides of an SRAM runs round the SRAM's nearer end (the right end only
+# where the SRAM stops short of the core's edge), as in the tree stage. A leg's length counts that detour.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+proc leg_length {x1 y1 x2 y2} {
+  set worst 0
+  foreach box $::macro_boxes {
+    if {!(($y1 < [$box yMin] && $y2 > [$box yMax]) || ($y1 > [$box yMax] && $y2 < [$box yMin]))} {
+      continue
+    }
+    if {max($x1, $x2) < [$box xMin] || min($x1, $x2) > [$box xMax]} {
+      continue
+    }
+    set detour [expr {$x1 + $x2 - 2 * [$box xMin] - abs($x1 - $x2)}]
+    if {[$box xMax] < [[$::block getCoreArea] xMax] - [$::block getDbUnitsPerMicron]} {
+      set detour [expr {min($detour, 2 * [$box xMax] - $x1 - $x2 - abs($x1 - $x2))}]
+    }
+    set worst [expr {max($worst, $detour)}]
+  }
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2) + $worst}]
+}
+proc term_center {term} {
+  set box [$term getBBox]
+  return [list [$box xCenter] [$box yCenter]]
+}
+# A net's loads, antenna cells aside.
+proc gate_loads {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [[[$term getInst] getMaster] getName] ne $::antenna_cell} {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
 # ROUNDS
 # Each round works on the previous round's extraction, since its own route moves a few endpoints again.
 for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
@@ -107,6 +148,114 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   puts "eco fix: [add_input_diodes $block] input diodes"
   puts "eco fix: [add_macro_diodes $block] SRAM edge diodes"
 
+  # ROWS ROUND AN SRAM
+  # Where the channels beside an SRAM are full, the legalizer can put a repair's buffer on the SRAM's far side, and
+  # the wire then runs round the SRAM's end and back. In the first build with the SRAM pin slots and the tree's
+  # leaf splits (run antenna-3), bank SRAM 0's A_DOUT[16] reached its register through eight buffers, five of them
+  # below the SRAM and its register above bank SRAM 1, 2.03 ns from the read buffer (-0.556 ns after ECO pass 3).
+  # On the worst path to each setup miss, a row of buffers in series, each with a single load on either side
+  # (antenna cells aside) and none on an SRAM pin's net, whose route from the row's driver through each buffer to the
+  # row's end runs more than 200 um longer than a route from the driver to the end, comes out, with the antenna
+  # cells on its nets; the driver then drives the end, and the antenna round below sees to that net.
+  set removed {}
+  set rowed {}
+  foreach {name slack points} $setup_ends {
+    set stages {}
+    set previous ""
+    foreach {pin arrival} $points {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term ne "NULL" && $previous ne "NULL" && $previous ne "" && [$term isOutputSignal] \
+          && [$previous getInst] eq [$term getInst]} {
+        lappend stages [list $previous $term]
+      }
+      set previous $term
+    }
+    set row {}
+    set rows {}
+    foreach stage $stages {
+      lassign $stage in_term out_term
+      set inst [$out_term getInst]
+      # An SRAM pin's slot cell (FIRM) and any buffer on an SRAM pin's net stay.
+      set single [expr {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$out_term getNet] ne "NULL" \
+        && [$inst getPlacementStatus] ne "FIRM" && [llength [gate_loads [$out_term getNet]]] == 1 \
+        && [llength [gate_loads [$in_term getNet]]] == 1}]
+      if {$single} {
+        foreach term [concat [[$in_term getNet] getITerms] [[$out_term getNet] getITerms]] {
+          if {[[[$term getInst] getMaster] isBlock]} {
+            set single 0
+          }
+        }
+      }
+      if {$single} {
+        lappend row $stage
+      } else {
+        if {[llength $row]} {
+          lappend rows $row
+        }
+        set row {}
+      }
+    }
+    if {[llength $row]} {
+      lappend rows $row
+    }
+    foreach row $rows {
+      set start [lindex $row 0 0]
+      set driver ""
+      foreach term [[$start getNet] getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      set end [lindex [gate_loads [[lindex $row end 1] getNet]] 0]
+      if {$driver eq "" || $end eq ""} {
+        continue
+      }
+      set route 0
+      set from [term_center $driver]
+      foreach stage $row {
+        set to [term_center [lindex $stage 0]]
+        set route [expr {$route + [leg_length {*}$from {*}$to]}]
+        set from [term_center [lindex $stage 1]]
+      }
+      set route [expr {$route + [leg_length {*}$from {*}[term_center $end]]}]
+      set direct [leg_length {*}[term_center $driver] {*}[term_center $end]]
+      set dbu [$block getDbUnitsPerMicron]
+      if {$route - $direct <= 200 * $dbu} {
+        continue
+      }
+      set names {}
+      set diodes {}
+      foreach stage $row {
+        set inst [[lindex $stage 1] getInst]
+        if {[lsearch -exact $removed [$inst getName]] >= 0} {
+          continue
+        }
+        lappend names [$inst getName]
+        foreach net [list [[lindex $stage 0] getNet] [[lindex $stage 1] getNet]] {
+          foreach term [$net getITerms] {
+            if {[[[$term getInst] getMaster] getName] eq $antenna_cell} {
+              dict set diodes [[$term getInst] getName] [$term getInst]
+            }
+          }
+        }
+      }
+      if {![llength $names]} {
+        continue
+      }
+      foreach diode [dict values $diodes] {
+        odb::dbInst_destroy $diode
+      }
+      remove_buffers {*}$names
+      lappend removed {*}$names
+      dict set rowed $name 1
+      puts [format "eco fix: %s had %.3f ns of setup; a row of %d buffers from %s ran %.0f um against %.0f um\
+        direct, and comes out with %d antenna cells: %s" $name $slack [llength $names] \
+        "[[$driver getInst] getName]/[[$driver getMTerm] getName]" [expr {$route / double($dbu)}] \
+        [expr {$direct / double($dbu)}] [dict size $diodes] [join $names {, }]]
+    }
+  }
+  puts "eco fix: round $round, [llength $removed] buffers removed from rows round an SRAM"
+
   # SETUP MISSES
   # On the worst path to each setup miss, the cell (not an SRAM) with the longest delay from its input to its output.
   # Where that output drives a net that spans more than setup_fix_span_um, a buffer at the driver takes the net's
@@ -116,6 +265,9 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   set buffered 0
   set dbu [$block getDbUnitsPerMicron]
   foreach {name slack points} $setup_ends {
+    if {[dict exists $rowed $name]} {
+      continue
+    }
     set worst_delay 0.0
     set worst_pin ""
     set previous ""
