@@ -9,17 +9,19 @@ power, clock, constrain and test those instances. Ports and registers are
 specified in the interface notes (Susak-CLS interface), and the design in the
 specification (Susak-CLS specification).
 
-The committed views are those of release 1.1's first build (run cand-1,
-run record release-1.1), written by ``make views`` from its final database.
-Release 1.1 keeps the outline, the pins and the function of release 1.0 and
-brings a smaller clock tree and five more clock gates, which change the
-timing models, the insertion delays and the abstract's antenna figures.
-Every figure in these notes comes from that database unless a release is
-named. Its ``make signoff`` ran the scan shift simulation, the reset
-simulation, the views check and the sign-off command on it, and all of them
-passed. The clean rebuild of the release commit (run release-1.1) gave the
-same final database byte for byte and the same views, and passed the
-release run.
+The committed views are those of run antenna-3 (run record antenna-3),
+written by ``make views`` from its final database. It keeps the outline, the
+pins and the function of releases 1.0 and 1.1, and adds a slot beside each
+SRAM input with the input's driver and a diode, and clock leaves split where
+an SRAM stood between a leaf and its registers; these change the timing
+models, the insertion delays and the abstract's antenna figures. Every
+figure in these notes comes from that database unless a release or another
+run is named. Its ``make signoff`` ran the scan shift simulation, the reset
+simulation, the views check, the strict antenna check and the sign-off
+command on it, and all of them passed. A clean rebuild gave the same final
+database byte for byte and the same views. The release run was not made on
+it; release 1.1 (commit 05b52a7) remains the last release, with its own
+views.
 
 Hand-off views
 --------------
@@ -112,13 +114,13 @@ macro grid, with no TopMetal1 of the top's own over the block. TopMetal2 is
 left entirely to the top.
 
 Static IR drop is limited to 3% per rail over the whole chip, and the drops
-of the two levels add. In the sign-off run of release 1.1's first build the
-block's own drop was 0.075% on VDD (0.90 mV) and 0.084% on VSS (1.01 mV),
+of the two levels add. In the recorded sign-off run of antenna-3 the
+block's own drop was 0.080% on VDD (0.95 mV) and 0.071% on VSS (0.85 mV),
 with ideal supplies on its TopMetal1 straps. The top's grid may therefore
-drop at most 2.925% on VDD and 2.916% on VSS from its bumps to the straps of
-each instance. The block drew 9.38 mW on the bench workload at the typical
-corner in the same run (release 1.0: 19.62 mW), so four instances draw
-about 37.5 mW.
+drop at most 2.920% on VDD and 2.929% on VSS from its bumps to the straps of
+each instance. The block drew 9.12 mW on the bench workload at the typical
+corner in the same run (release 1.1: 9.38 mW, release 1.0: 19.62 mW), so
+four instances draw about 36.5 mW.
 
 Clocks
 ------
@@ -134,38 +136,41 @@ The port budgets count from the clock edge at the block's reference register
 tree must therefore deliver each clock to the macro pin one insertion delay
 ahead of its own registers that talk to the block. Insertion delays are from
 an ideal edge at the pin, early and late with the 5% derates, from ``make
-views`` (the committed ``.insertion`` files). Release 1.1's tree reaches the
-reference registers 0.04 to 0.24 ns earlier than release 1.0's, so a top
-balanced to release 1.0 must be balanced again:
+views`` (the committed ``.insertion`` files). Against release 1.1's views,
+the reference register of ``clk`` is reached up to 0.14 ns earlier (slow
+corner) and that of ``ring_clk`` up to 0.06 ns later, so a top balanced to
+release 1.1 must be balanced again:
 
 =========  =======  ==================  ==================
 clock      corner   reference (ns)      register mean (ns)
 =========  =======  ==================  ==================
-clk        slow     2.044 to 2.259      2.170
-clk        typical  1.352 to 1.494      1.347
-clk        fast     0.862 to 0.953      0.874
-ring_clk   slow     0.902 to 0.997      0.955
-ring_clk   typical  0.576 to 0.637      0.605
-ring_clk   fast     0.389 to 0.429      0.407
+clk        slow     1.918 to 2.120      2.119
+clk        typical  1.293 to 1.429      1.314
+clk        fast     0.860 to 0.951      0.855
+ring_clk   slow     0.952 to 1.052      0.975
+ring_clk   typical  0.608 to 0.673      0.619
+ring_clk   fast     0.409 to 0.452      0.416
 =========  =======  ==================  ==================
 
-The reference register of ``clk`` is ``u_bist_mux.read_word_q[0]`` at the
-slow corner and ``u_bist_mux.g_sram[1].addr[0]`` at the typical and fast
-corners.
+The reference register of ``clk`` is
+``u_mac_sequencer.g_lane[1].u_lane.operand[0]`` at the slow corner,
+``u_bist_mux.g_sram[4].addr[0]`` at the typical corner and
+``u_mac_sequencer.u_layers.g_a2_group[1].g_a2_entry[16].g_a2_written.a2_value[0]``
+at the fast corner; that of ``ring_clk`` is ``u_config_ring.cmd_word[10]``.
 
 The timing models also carry the earliest and latest clock pin of the block
 (``min_clock_tree_path`` and ``max_clock_tree_path``). The early end of
 ``clk`` is the SRAM clock pins, which are kept ahead of the registers on
 purpose (Susak-CLS specification, Clock tree). The registers of ``clk``
-reach their clock 1.70 to 3.51 ns after the pin at the slow corner with
-derates, and its port registers 1.94 to 2.91 ns (flow report; release 1.0:
-2.37 to 3.11 and 2.45 to 2.89 ns). Sign-off held the port registers of
-``clk`` within 0.398 ns of the mean and those of ``ring_clk`` within
-0.045 ns at the slow corner.
+reach their clock 1.79 to 3.13 ns after the pin at the slow corner with
+derates, and its port registers 1.97 to 3.01 ns (flow report; release 1.1:
+1.70 to 3.51 and 1.94 to 2.91 ns). Sign-off held the port registers of
+``clk`` within 0.478 ns of the mean (limit 0.5 ns) and those of ``ring_clk``
+within 0.068 ns at the slow corner.
 
 A slower edge at the pin than an ideal one adds to these figures. With the
 edge of ``sg13g2_buf_4`` (0.24 ns at the slow corner) the reference register
-of ``clk`` is reached 0.07 ns later on the early path and 0.08 ns later on the
+of ``clk`` is reached 0.08 ns later on the early path and 0.09 ns later on the
 late path, and 0.02 ns later at the fast corner (``make views-check``). The top's tree should drive the clock pins with a sharp
 edge and count that delay in its balance.
 
@@ -221,7 +226,7 @@ is stable by the period less the budget, which leaves the budget to the top.
 The block was timed with ``sg13g2_buf_4`` on every input, 20 fF on every
 output, 0.22 ns setup and 0.05 ns hold uncertainty and 5% derates. The last
 two columns are the block's own slack at its ports (``make views-check`` in
-the ``make signoff`` of release 1.1's first build, the block's session with
+the ``make signoff`` of antenna-3, the block's session with
 its own SPEF), worst setup at the slow corner and worst hold at the fast
 corner.
 
@@ -229,14 +234,14 @@ corner.
 edge   ports                                 budget     setup      hold
                                              (ns)       slow (ns)  fast (ns)
 =====  ====================================  =========  =========  ========
-west   ``hitN_valid``, ``hitN_data`` in      2.9        +1.973     +0.214
-west   ``hitN_ready`` out                    2.9        +0.190     +0.311
-east   ``frag_ready`` in                     3.6        +0.731     +0.100
-east   ``frag_valid``, ``frag_data`` out     3.6        +0.131     +0.274
-north  ``ring_din``, ``ring_load`` in        11         +9.792     +0.232
-north  ``ring_dout`` out                     11         +12.513    +0.380
-south  BIST inputs                           3.6        +1.422     +0.232
-south  ``bist_dout`` out                     3.6        +2.209     +0.150
+west   ``hitN_valid``, ``hitN_data`` in      2.9        +1.899     +0.213
+west   ``hitN_ready`` out                    2.9        +0.391     +0.244
+east   ``frag_ready`` in                     3.6        +0.598     +0.194
+east   ``frag_valid``, ``frag_data`` out     3.6        +0.082     +0.194
+north  ``ring_din``, ``ring_load`` in        11         +10.461    +0.278
+north  ``ring_dout`` out                     11         +12.188    +0.448
+south  BIST inputs                           3.6        +1.460     +0.161
+south  ``bist_dout`` out                     3.6        +1.867     +0.153
 =====  ====================================  =========  =========  ========
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and bounded to one core period.
@@ -252,21 +257,21 @@ own ports, timed once in OpenSTA on the Liberty and once in OpenROAD on the
 LEF and the Liberty, with the block's own clocks, drivers, loads and port
 delays. ``make views-check`` compares its port slack, moved by the insertion
 delay above, with the block's own figures at the slow and fast corners. In
-the ``make views-check`` of release 1.1's first build both tools gave the
+the ``make views-check`` of antenna-3 both tools gave the
 same figures, and all 68 compared figures were within their tolerance:
 
-- outputs agree within 0.027 ns at the slow corner and 0.005 ns at the fast
+- outputs agree within 0.027 ns at the slow corner and 0.007 ns at the fast
   corner, setup and hold
-- inputs read better on the model than in the block, by 0.07 to 0.23 ns at
-  the slow corner and 0.03 to 0.09 ns at the fast corner, which is the
+- inputs read better on the model than in the block, by 0.05 to 0.22 ns at
+  the slow corner and 0.03 to 0.08 ns at the fast corner, which is the
   derate that the model leaves out
-- ``hitN_ready`` hold reads 1.64 ns (slow) and 0.58 ns (fast) better on the
+- ``hitN_ready`` hold reads 1.86 ns (slow) and 0.72 ns (fast) better on the
   model, because the model has one arc per output, the latest, and the
   earliest path to ``hitN_ready`` is much shorter
 
-The largest input difference is setup at the ring inputs at the slow corner,
-0.225 ns against the check's tolerance of 0.236 ns. The top must therefore
-keep 0.23 ns at the slow corner and 0.09 ns at the fast corner beyond what the
+The largest input difference is setup at ``frag_ready`` at the slow corner,
+0.216 ns against the check's tolerance of 0.222 ns. The top must therefore
+keep 0.22 ns at the slow corner and 0.08 ns at the fast corner beyond what the
 models show at the block's inputs, and take the hold figure of ``hitN_ready``
 from the table above, or time the instances flat with the netlist, the SDC and
 the SPEF views. The block's internal derates are in neither the Liberty nor
@@ -285,15 +290,15 @@ response in its place.
 
 The port budgets alone don't compose along the chain, since each lets an
 instance use 14 ns of the period. The block itself uses far less.
-``ring_dout`` settles 1.27 ns after the reference edge at the slow corner,
-and the ring inputs are needed by 20.79 ns (``ring_load``, the later of the
-two). Hold is the tighter side. At the fast corner ``ring_dout`` changes no
-earlier than 0.43 ns after the reference edge, and the ring inputs may
-change from 0.23 ns before it. The ``ring_clk`` of an instance may therefore
-reach its reference register up to about 0.65 ns, plus the wire delay, after
-that of the instance that feeds it. These figures follow from the port slack
-of ``make views-check`` in the ``make signoff`` of release 1.1's first
-build.
+``ring_dout`` settles 1.59 ns after the reference edge at the slow corner,
+and the ring inputs are needed by 21.46 ns. Hold is the tighter side. At the
+fast corner ``ring_dout`` changes no earlier than 0.50 ns after the
+reference edge, and the ring inputs may change from 0.28 ns before it. The
+``ring_clk`` of an instance may therefore reach its reference register up to
+about 0.78 ns, plus the wire delay, after that of the instance that feeds
+it. These figures follow from the port slack of ``make views-check`` in the
+``make signoff`` of antenna-3 (release 1.1: 1.27, 20.79, 0.43, 0.23 and
+0.65 ns).
 
 Scan and test
 -------------
@@ -301,8 +306,8 @@ Scan and test
 Every flip-flop is a scan flop. Each instance has eight chains on ``clk``
 (``scan_in[0..7]`` to ``scan_out[0..7]``, 712 or 713 flops each) and one on
 ``ring_clk`` (``scan_in[8]`` to ``scan_out[8]``, 130 flops), 5,831 in all.
-``make scan-sim`` in the release's ``make signoff`` flushed all nine chains
-on the release netlist.
+``make scan-sim`` in the ``make signoff`` of antenna-3 flushed all nine
+chains on its netlist.
 
 - ``scan_mode`` is held high for the whole test. It bypasses both reset
   synchronizers, so the tester drives ``rst_n`` and ``ring_rst_n`` directly.
@@ -320,8 +325,11 @@ same clock on both ends, so chain 8 joins only other ``ring_clk`` chains, and
 the top's own hold check must cover each such hop.
 
 Sign-off met hold in shift mode with the tester's inputs changing at the
-reference edge (``-min 0``). In release 1.1's first build (run cand-1), the
-shift-mode hold slack of each scan input at the fast corner, where it is least, is:
+reference edge (``-min 0``); in antenna-3 the worst shift-mode hold slack
+over all endpoints was +0.043 ns at the fast corner. The table below is from
+release 1.1's first build (run cand-1) and was not made again for antenna-3:
+the shift-mode hold slack of each scan input at the fast corner, where it is
+least, was:
 
 =================  =========  ====================================================
 input              slack, ns  first register

@@ -509,6 +509,28 @@ read paths kept at least 0.734 ns (weight SRAM 0) and the paths into the
 SRAMs at least 0.125 ns (reorder SRAM ``A_MEN``), within the bound
 (``make sram-paths``).
 
+The tree builder places its buffers without regard to the SRAMs, so a leaf
+can stand on one side of an SRAM and its registers on the other, where the
+route runs round the SRAM's end and gives the clock pins a slow edge. The
+tree stage splits a leaf whose registers lie across an SRAM from its
+buffer: a copy of the buffer, hung beside it on the net above, drives them.
+Where that net already has the kit's eight loads, the registers whose route
+would detour more than 200 um round the SRAM go onto a copy hung on the leaf
+itself, one level lower, or the leaf's buffer moves among them where they are
+all its registers; the long route then ends at a buffer's input, and the
+registers see a sharp edge. The ECO passes split a leaf with a slow edge at a
+register's clock pin the same way. In run antenna-2, before these rules,
+four leaves of the requantizer's result clock stood below weight SRAM 1 for
+20 registers above it, and 14 of their clock pins saw 313 ps at the typical
+corner (limit 150 ps). In run antenna-3 the tree stage moved six such
+leaves' buffers and gave three leaves copies below them, and sign-off read
+111 ps at most (run record antenna-3). On antenna-3's final database (flow
+report, slow corner) the SRAM clock pins came 0.45 ns (weight SRAM 1) to
+1.19 ns (hit bank 2) ahead of the register mean, within the bound, but the
+read paths of hit banks 0 and 1 kept only 0.308 and 0.371 ns, under it
+(``make sram-paths``); their read registers stand far from the banks, and
+the channel between the two banks is full. That miss is open.
+
 Memories
 --------
 

@@ -151,8 +151,8 @@ for {set round 1} {$round <= $hold_fix_rounds} {incr round} {
   # ROWS ROUND AN SRAM
   # Where the channels beside an SRAM are full, the legalizer can put a repair's buffer on the SRAM's far side, and
   # the wire then runs round the SRAM's end and back. In the first build with the SRAM pin slots and the tree's
-  # leaf splits (run antenna-3), bank SRAM 0's A_DOUT[16] reached its register through eight buffers, five of them
-  # below the SRAM and its register above bank SRAM 1, 2.03 ns from the read buffer (-0.556 ns after ECO pass 3).
+  # leaf splits (run antenna-3), bank SRAM 0's A_DOUT[16] reached its register above bank SRAM 1 through five
+  # buffers after ECO pass 3, two of them below the SRAM, 2.12 ns from the SRAM's output (-0.556 ns).
   # On the worst path to each setup miss, a row of buffers in series, each with a single load on either side
   # (antenna cells aside) and none on an SRAM pin's net, whose route from the row's driver through each buffer to the
   # row's end runs more than 200 um longer than a route from the driver to the end, comes out, with the antenna

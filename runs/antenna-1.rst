@@ -141,7 +141,7 @@ wire 2,724,800 um. The failures:
   it at (1,227.84, 706.86) um. The tree stage built that leaf this way from
   the new placement; the ECO passes' clock-slew repair did not split it
   (pass 4 reports the neighbouring leaf ``clknet_3_4`` as having no room
-  for another buffer). Not yet mended.
+  for another buffer). Mended in run antenna-3 (run record antenna-3).
 - rebuilt: the committed views are still release 1.1's, since this layout
   does not sign off.
 - record: two figures differ from release 1.1's recorded ones beyond their
@@ -149,7 +149,6 @@ wire 2,724,800 um. The failures:
   against 4,402. A new layout's figures are held to its own record once it
   is recorded; this one was not.
 
-Neither layout replaces release 1.1, and neither set of views is
-committed. The next step is the clock leaf above: a buffer at the
-registers, or the tree stage's crossing check (``cts: ... passes an SRAM``)
-applied to it, then a whole build and ``make signoff`` with its record.
+Neither layout's views were committed. The tree stage's leaf splits and the
+fix stage's row removal that followed, and the build antenna-3 that signed
+off with them, are in run record antenna-3.

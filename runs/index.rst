@@ -356,6 +356,17 @@ fast.
      - 737,209 (sign-off)
      - +1.288, +4.769
      - +1.886, +5.229
+   * - antenna-3 (:doc:`antenna-3`)
+     - 0f3127f
+     - whole build of commits f6c9ed4 to dbcbce7 with the SRAM pin slots and the tree's leaf splits, to sign-off, recorded; SIGNOFF PASS with its views committed, 9.12 mW, strict antenna check clean; a clean rebuild gave the same database
+     - +0.081
+     - 0
+     - +0.043 (slow +0.138)
+     - 0
+     - DRC 0, LVS clean
+     - 744,436 (sign-off)
+     - +0.987, +4.701
+     - +1.775, +5.208
 
 Other records:
 
@@ -373,4 +384,5 @@ Other records:
 - :doc:`power-1`: where release 1.0's power goes, the tree-stage power estimate and its calibration, the tree trials and the tree stage with the smaller tree.
 - :doc:`release-1.1`: release 1.1, its first whole build (cand-1) and sign-off, the clean rebuild of its commit and the release run (release-1.1), the before-and-after table against release 1.0.1, what each ECO pass mends and the views' insertion delays.
 - :doc:`antenna-1`: antennas with the SRAMs' own metal: the SRAM edge diodes, the SRAM pin slots (run antenna-1) with the strict check on its final GDS and its sign-off misses, and the read-buffer fix (run antenna-2).
-- ``route.png`` and ``congestion.png``: the routed layout of cand-1 (release 1.1) and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
+- :doc:`antenna-3`: the tree's leaf splits across an SRAM, the fix stage's removal of buffer rows round an SRAM, the build antenna-3 with its recorded sign-off (SIGNOFF PASS) and strict antenna check, and its clean rebuild.
+- ``route.png`` and ``congestion.png``: the routed layout of antenna-3 and its routed-track utilization (``make congestion``; dark blue under 20%, blue to 40%, green to 60%, yellow to 80%, grey the SRAMs).
